@@ -1,0 +1,415 @@
+ORXEQ interface specification
+=============================
+
+This document gives what is seen at the ports and registers of ``orxeq``, and
+the outcome wherever two requests can meet on one address or resource. The
+number formats and algorithms behind the results are in the ORXEQ specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_fast``
+     - in
+     - 1
+     -
+     - 1,125 MHz main clock; the 100 MHz test clock in shift mode
+   * - ``rst_fast_n``
+     - in
+     - 1
+     - async
+     - reset of the clk_fast, clk_div2 and clk_div4 domains, active low
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - 100 MHz register port clock, asynchronous to clk_fast
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - reset of the clk_cfg domain, active low
+   * - ``ref_tdata``
+     - in
+     - 32
+     - clk_fast
+     - reference sample (I in 15:0, Q in 31:16, two's complement)
+   * - ``ref_tvalid``
+     - in
+     - 1
+     - clk_fast
+     - reference sample valid
+   * - ``obs_tdata``
+     - in
+     - 32
+     - clk_fast
+     - observation sample, same layout
+   * - ``obs_tvalid``
+     - in
+     - 1
+     - clk_fast
+     - observation sample valid
+   * - ``eq_tdata``
+     - out
+     - 32
+     - clk_fast
+     - equalized sample, same layout
+   * - ``eq_tvalid``
+     - out
+     - 1
+     - clk_fast
+     - equalized sample valid
+   * - ``eq_tlast``
+     - out
+     - 1
+     - clk_fast
+     - last sample of a frame (sample 1,023)
+   * - ``eq_tready``
+     - in
+     - 1
+     - clk_fast
+     - the metrics block takes the sample
+   * - ``cfg_req``
+     - in
+     - 1
+     - clk_cfg
+     - register request
+   * - ``cfg_we``
+     - in
+     - 1
+     - clk_cfg
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 16
+     - clk_cfg
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - clk_cfg
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - clk_cfg
+     - acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - clk_cfg
+     - read data, valid while ``cfg_ack`` is high
+   * - ``cfg_irq``
+     - out
+     - 1
+     - clk_cfg
+     - interrupt, active high level
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in every test mode: clock gates open, clk_cfg replaced by clk_fast,
+       synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_scan
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - clk_scan
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk_scan
+     - scan chain outputs (low until the chains are stitched)
+
+Inputs are sampled on the rising edge of their clock. Every output is driven
+from a register of its clock domain.
+
+Streams
+-------
+
+The reference and observation inputs carry one sample per clk_fast cycle in
+which TVALID is high. They have no TREADY. Samples that arrive while capture is
+not armed are dropped and counted. Samples that arrive during ``rst_fast_n``
+are dropped and not counted.
+
+After ``START`` is accepted, capture is armed. The trigger is the first clk_fast
+cycle in which both ``ref_tvalid`` and ``obs_tvalid`` are high. With t0 the
+trigger cycle, the reference window holds the samples of cycles
+t0 + ``REF_DELAY`` to t0 + ``REF_DELAY`` + 1,023, and the observation window
+those of t0 + ``OBS_DELAY`` to t0 + ``OBS_DELAY`` + 1,023. A stream whose
+TVALID is low in any cycle of its window aborts the estimate: ``CAPTURE_GAP`` is
+set, ``ESTIMATE_BUSY`` falls, the active taps and the running state of the FIR
+are unchanged, and no pass is started.
+
+The equalized output follows AXI4-Stream rules. ``eq_tdata`` and ``eq_tlast``
+are stable while ``eq_tvalid`` is high and ``eq_tready`` low. A frame is 1,024
+samples, sample n being out[n] of the ORXEQ specification, and ends with
+``eq_tlast``. With ``eq_tready`` held high, one sample leaves every
+``ceil(32 / MAC_LANES)`` clk_fast cycles (16 with two lanes). Backpressure stalls
+the FIR without changing any sample of the frame.
+
+Register handshake
+------------------
+
+A transfer is a four-phase handshake on clk_cfg:
+
+#. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+   ``cfg_wdata`` stable.
+#. The block performs the access on clk_fast and raises ``cfg_ack``, with
+   ``cfg_rdata`` valid for a read (0 for a write).
+#. The master lowers ``cfg_req``. It keeps ``cfg_we``, ``cfg_addr`` and
+   ``cfg_wdata`` stable until then.
+#. The block lowers ``cfg_ack``. The next transfer can start in the following
+   cycle.
+
+``cfg_rdata`` is stable while ``cfg_ack`` is high. Outside resets, a transfer takes between 4
+and 8 clk_cfg cycles from ``cfg_req`` to ``cfg_ack``. The block never raises
+``cfg_ack`` without ``cfg_req``.
+
+Registers
+---------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+"Static" registers can be written only while no estimate is running or pending
+(``ESTIMATE_BUSY`` and ``START_PENDING`` low). A write to a static register,
+to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4F525845
+     - block identifier
+   * - 0x0001
+     - ``CTRL``
+     - WO, reads 0
+     - 0
+     - 0 ``START``, 1 ``FIR_START``, 2 ``LOAD_TAPS``
+   * - 0x0002
+     - ``STATUS``
+     - RO and W1C
+     - 0
+     - see below
+   * - 0x0003
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - 14:8, one enable for each sticky bit of ``STATUS``
+   * - 0x0004
+     - ``DELAY``
+     - RW static
+     - 0
+     - 7:0 ``REF_DELAY``, 23:16 ``OBS_DELAY``
+   * - 0x0005
+     - ``SEGMENTS``
+     - RW static
+     - 7
+     - 2:0 number of Welch segments (0 is taken as 1)
+   * - 0x0006
+     - ``WEIGHT``
+     - RW static
+     - 0x0010
+     - 15:0 regularization weight w × 65,536
+   * - 0x0007
+     - ``FLOOR``
+     - RW static
+     - 0x0010
+     - 15:0 prediction-error floor in autocorrelation LSBs
+   * - 0x0008
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - 15:0 reference, 31:16 observation samples dropped (saturating)
+   * - 0x0009
+     - ``SCALE``
+     - RO
+     - 0
+     - 4:0 ``sh_x``, 12:8 ``sh_p`` of the last completed estimate
+   * - 0x000A
+     - ``CONFIG``
+     - RO
+     - MAC_LANES
+     - 1:0 number of FIR lanes (``MAC_LANES``)
+   * - 0x0100 to 0x011F
+     - ``TAP[k]``
+     - RW
+     - 0
+     - read: active tap k, I in 15:0 and Q in 31:16, each sign-extended from
+       14 bits; write: shadow tap k from bits 13:0 (I) and 29:16 (Q)
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Meaning
+   * - 0
+     - ``CAPTURE_BUSY``
+     - level
+     - capture armed or a window open
+   * - 1
+     - ``ESTIMATE_BUSY``
+     - level
+     - an estimate is running (from arming to loaded taps or abort)
+   * - 2
+     - ``FIR_BUSY``
+     - level
+     - a pass is running
+   * - 3
+     - ``START_PENDING``
+     - level
+     - a ``START`` waits for the FIR to read its last capture word
+   * - 4
+     - ``LOAD_PENDING``
+     - level
+     - new taps wait for the frame boundary
+   * - 8
+     - ``DONE``
+     - sticky
+     - an estimate finished and its taps were written
+   * - 9
+     - ``FRAME_DONE``
+     - sticky
+     - the last sample of a frame was taken
+   * - 10
+     - ``ORDER_LIMITED``
+     - sticky
+     - the recursion stopped below order 32
+   * - 11
+     - ``TAP_SAT``
+     - sticky
+     - a tap was clamped to 14 bits
+   * - 12
+     - ``CAPTURE_GAP``
+     - sticky
+     - TVALID was low inside a window and the estimate was aborted
+   * - 13
+     - ``CMD_REJECTED``
+     - sticky
+     - a command or write was ignored
+   * - 14
+     - ``START_DEFERRED``
+     - sticky
+     - a ``START`` was held behind a running pass
+   * - 21:16
+     - ``ORDER``
+     - level
+     - order reached by the last completed estimate (0 to 32)
+
+Writing 1 to a sticky bit clears it. A sticky bit that is set and cleared in the
+same cycle stays set. ``cfg_irq`` is high while any sticky bit and its enable
+are both set, and follows a change within 4 clk_cfg cycles.
+
+Commands
+--------
+
+A ``CTRL`` write with more than one command bit set is ignored and sets
+``CMD_REJECTED``. A write of 0 does nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Accepted when
+     - Outcome
+   * - ``START``
+     - no estimate running or pending
+     - If a pass is still reading the capture, ``START_PENDING`` and
+       ``START_DEFERRED`` are set and capture is armed once the FIR has read its
+       last capture word. Otherwise capture is armed at once. The estimate then
+       runs to completion: ``DONE`` is set, ``ORDER``, ``ORDER_LIMITED``,
+       ``TAP_SAT`` and ``SCALE`` are updated, the taps are loaded at the next
+       frame boundary and a pass starts.
+   * - ``FIR_START``
+     - no estimate running or pending, no pass running, and a capture completed
+       since reset
+     - A pass starts, after any pending load.
+   * - ``LOAD_TAPS``
+     - no estimate running or pending
+     - The shadow set is copied into the active set at the next frame boundary,
+       or at once if no pass is running.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``START`` while an estimate runs or is pending
+     - ignored, ``CMD_REJECTED``
+   * - ``START`` while a pass reads the capture
+     - held until the pass has read its last capture word (``START_DEFERRED``);
+       the pass finishes with its own samples and taps
+   * - ``START`` while a pass is running but has read all its words
+     - capture is armed at once; the pass finishes unchanged
+   * - Tap read while the solver writes taps
+     - reads return the active set, which the solver never writes
+   * - Tap read in the cycle of a copy to the active set
+     - the order is free: the read returns tap k of the old or the new set,
+       never a mix of the two
+   * - Tap write while an estimate runs or is pending
+     - ignored, ``CMD_REJECTED``
+   * - Estimate completes while a pass runs
+     - ``LOAD_PENDING``; the copy and the new pass follow the frame's last
+       sample
+   * - Write of a sticky bit in the cycle it is set
+     - the bit stays set
+   * - Two ``STATUS`` events in one cycle
+     - both are recorded
+   * - ``DROP_COUNT`` write while a drop is counted
+     - the order is free: the count is 0 or 1 afterwards
+
+Resets
+------
+
+``rst_fast_n`` must be low for at least 8 clk_fast cycles, and ``rst_cfg_n`` for
+at least 3 clk_cfg cycles. Each side leaves reset 3 cycles of its clock after
+its port rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``rst_fast_n`` alone, during an estimate or pass
+     - Estimate and pass are aborted, ``eq_tvalid`` falls at once,
+       every register of the fast side returns to its reset value, taps are
+       zero. The clk_cfg side is not disturbed.
+   * - ``rst_fast_n`` alone, during a register transfer
+     - The handshake completes. The access takes effect before the reset,
+       after it, or both. A read returns the register's value from before the
+       reset or from after it, never another value.
+   * - Transfer started during ``rst_fast_n`` or in the first cycle after it
+     - ``cfg_ack`` rises only after the fast side has left reset, and the access
+       takes effect on the registers out of reset.
+   * - ``rst_cfg_n`` alone, during a register transfer
+     - ``cfg_ack`` falls at once and the transfer is abandoned; its access may
+       or may not have taken effect. Estimate and pass go on.
+   * - Transfer started in the first cycle after ``rst_cfg_n``
+     - The request is served once the clk_cfg side has left reset.
+   * - Both resets together
+     - Every register returns to its reset value.
+   * - Stream samples during ``rst_fast_n``
+     - dropped, not counted

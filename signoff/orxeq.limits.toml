@@ -1,0 +1,84 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.5, fakeram7_128x64 = 2.0, fakeram7_256x32 = 2.0 }
+
+[[timing.clock]]
+name = ["clk_fast"]
+modes = ["func"]
+period_ns = 0.888889
+uncertainty_ns = [0.010, 0.026667]
+
+[[timing.clock]]
+name = ["clk_div2"]
+modes = ["func"]
+period_ns = 1.77778
+uncertainty_ns = [0.010, 0.053333]
+
+[[timing.clock]]
+name = ["clk_div4"]
+modes = ["func"]
+period_ns = 3.55556
+uncertainty_ns = [0.010, 0.106667]
+
+[[timing.clock]]
+name = ["clk_cfg"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.port]]
+name = ["ref_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["obs_*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["eq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_estimate_div4_cycles"
+max = 20000
+
+[[goal]]
+figure = "output_rate"
+value = "bench_output_interval_cycles * bench_mac_lanes"
+max = 33
