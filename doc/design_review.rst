@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pins against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case, and the plan was
+fixed. A second reading of the plan added R1 to R4. The last column names the
+test or run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The first reference FFT stage reads ``u_cap_ref0`` while capture still
+       writes it on every clk_div2 cycle, and the inputs have no TVALID
+       backpressure, so samples are lost or the FFT stalls.
+     - serious
+     - Samples 0 to 511 go to macro /0 and 512 to 1,023 to /1. The estimator
+       starts when macro /0 of each pair is full and waits for /1 before its
+       first read there.
+     - Bench runs workload and lowlevel (every tap and output bit-exact); the
+       assertion in ``orxeq_capture`` that no macro is read and written in one
+       cycle.
+   * - DR2
+     - The reference transform's last stage gives two bins a cycle but
+       ``u_refspec`` takes one, and a separate copy costs 896 cycles.
+     - serious
+     - The low bin of each word is written in the last reference stage and the
+       high bin is copied during stage 0 of the observation transform.
+     - Cycle model; bench workload, bit-exact taps.
+   * - DR3
+     - The second inverse transform rewrites both banks, so lags converted
+       after both transforms are all autocorrelation and the solver returns a
+       near impulse.
+     - serious
+     - The solver reads the cross lags during stage 0 of the second transform,
+       which writes only bank0.
+     - Bench workload with a channel that is not an impulse, taps bit-exact.
+   * - DR4
+     - The Welch row assumed one cycle a bin, but the six products on four
+       multipliers need two clk_div2 cycles.
+     - moderate
+     - Row corrected to 1,792 clk_div4 cycles, total 19,252.
+     - ``FIGURE estimate_div4_cycles`` of the workload run, held to 20,000 by
+       the sign-off goal.
+   * - DR5
+     - With the counter held in reset, ``u_gate_div4`` never opens, so the
+       clk_div4 domain never samples the reset.
+     - serious
+     - Both divider gates are forced open while the synchronized fast reset
+       is asserted, and the last forced edge is common to all three clocks.
+     - Bench runs reset_fast and reset_both; the four-state reset simulation.
+   * - DR6
+     - A reset of the fast side between the clk_cfg synchronizer's samples of
+       the acknowledge clears the read-data register, and the port returns 0
+       or a torn value.
+     - serious
+     - The crossing's holding registers have no reset and load only from the
+       handshake.
+     - Bench runs reset_fast and reset_cfg, with a reset in each cycle of a
+       transfer.
+   * - DR7
+     - A full-scale tone gives abs(r[1])² > r[0]² after rounding, so with a
+       small weight the prediction error goes negative and the taps saturate
+       with no status.
+     - serious
+     - The weight is relative to lag 0 with a floor, and the recursion stops
+       at the last order whose error stays above the floor, with
+       ``ORDER_LIMITED`` set.
+     - Bench runs tone and zero against the model.
+   * - DR8
+     - A full-scale tone wraps the signed 32-bit cross sum on the third
+       segment and the power sum on the fifth.
+     - serious
+     - The products are shifted by 3 (cross) and 2 (power) before the sum.
+     - Bench run tone at seven segments.
+   * - DR9
+     - The capture-read-to-FIR budget assumed 40 ps of skew and no OCV.
+     - moderate
+     - Budget restated at about 475 ps, with only the macro-select mux ahead
+       of the FIR read register.
+     - Placed and signed-off timing of that path in the run records.
+   * - R1
+     - The taps for one transmitter are loaded and a pass starts. A ``START``
+       for the next transmitter 2,000 cycles later lets capture overwrite the
+       observation samples that the pass still filters, and the frame ends
+       normally with the wrong samples.
+     - serious
+     - A ``START`` that arrives while a pass still reads the capture is held
+       until the FIR has read its last capture word, and ``START_DEFERRED``
+       is set.
+     - Bench run commands, with a ``START`` in mid-frame and ``eq_tready``
+       low.
+   * - R2
+     - In the scan capture cycle the clk_cfg and clk_fast registers share one
+       clk_scan edge through trees that nothing balances, and the handshake
+       flops can miss hold. With ``scan_en`` held at 1 in the shift mode and
+       false paths on the crossings in func, no mode checks that hold.
+     - serious
+     - The shift constraints set only ``test_mode``, leave ``scan_en`` free,
+       and carry no crossing exception, so shift and capture paths are both
+       timed and repaired on clk_scan.
+     - Timing of mode shift, hold at the fast corner.
+   * - R3
+     - A single low TVALID cycle on one stream shifts all later samples of that
+       stream by one against the other, and wrong taps load with no status.
+     - serious
+     - TVALID low inside a window aborts the estimate, sets ``CAPTURE_GAP``
+       and keeps the old taps.
+     - Bench run gap, on each stream.
+   * - R4
+     - A white signal at -15 dBFS leaves about 3.5 LSB per bin once the 32-bit
+       sums are cut to the upper 16 bits for the inverse transform, so lag 0
+       is near the floor and the taps are wrong while matching the model.
+     - serious
+     - The last Welch pass tracks the largest magnitude of each sum, the
+       inverse transform reads each sum shifted by its own headroom, and the
+       solver restores both shifts in the FP32 exponents.
+     - Bench run lowlevel, and the model's comparison with a float64 solution.
+
+Items checked and found not to be faults: the clock-gate dividers' generated
+clocks, single-cycle paths between the related clocks, packing with an odd
+delay, the FIR rate and read path, the workspace port load, area and outline
+fit, pin counts per edge, and IR drop along the rails. Input hold on the
+reference port with a zero minimum delay is tight but passes.
