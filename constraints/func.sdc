@@ -1,0 +1,91 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+create_clock -name clk_fast -period 888.889 [get_ports clk_fast]
+set_clock_uncertainty -setup 26.667 [get_clocks clk_fast]
+set_clock_uncertainty -hold 10 [get_clocks clk_fast]
+
+# The dividers are clock gates opened on every second and every fourth clk_fast edge, so
+# their outputs are generated clocks that share the clk_fast edges.
+create_generated_clock -name clk_div2 -source [get_ports clk_fast] -master_clock clk_fast \
+  -edges {1 2 5} [get_pins u_clkrst.u_gate_div2.u_icg/GCLK]
+set_clock_uncertainty -setup 53.333 [get_clocks clk_div2]
+set_clock_uncertainty -hold 10 [get_clocks clk_div2]
+
+# Same for the divide-by-four gate
+create_generated_clock -name clk_div4 -source [get_ports clk_fast] -master_clock clk_fast \
+  -edges {1 2 9} [get_pins u_clkrst.u_gate_div4.u_icg/GCLK]
+set_clock_uncertainty -setup 106.667 [get_clocks clk_div4]
+set_clock_uncertainty -hold 10 [get_clocks clk_div4]
+
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Functional mode: the clock gates follow their enables and the clk_cfg mux passes clk_cfg
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off
+set_case_analysis 0 [get_ports scan_en]
+# The case analysis above already blocks clk_fast at the clk_cfg mux, but check_setup
+# traces the clock network without constants and reports the clk_cfg registers as
+# clocked twice. Disabling the unused arc keeps that check meaningful.
+set_disable_timing -from B1 -to Y [get_cells u_clkrst.u_mux_cfg.u_mux]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_256x32}]
+
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# STREAM INTERFACES
+set fast [at_mean_arrival clk_fast]
+set_input_delay {*}$fast -max 400 [get_ports {ref_tdata[*] ref_tvalid}]
+set_input_delay {*}$fast -min 0 [get_ports {ref_tdata[*] ref_tvalid}]
+set_input_delay {*}$fast -max 480 [get_ports {obs_tdata[*] obs_tvalid}]
+set_input_delay {*}$fast -min 0 [get_ports {obs_tdata[*] obs_tvalid}]
+set_input_delay {*}$fast -max 360 [get_ports eq_tready]
+set_input_delay {*}$fast -min 0 [get_ports eq_tready]
+set_output_delay {*}$fast -max 360 [get_ports {eq_tdata[*] eq_tvalid eq_tlast}]
+set_output_delay {*}$fast -min 0 [get_ports {eq_tdata[*] eq_tvalid eq_tlast}]
+
+# REGISTER PORT
+set cfg [at_mean_arrival clk_cfg]
+set_input_delay {*}$cfg -max 5000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$cfg -max 5000 [get_ports {cfg_ack cfg_rdata[*] cfg_irq}]
+set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata[*] cfg_irq}]
+
+# clk_cfg is asynchronous to the fast clocks. Requests and acknowledges pass two-stage
+# synchronizers, and the holding registers are sampled only after the handshake has passed
+# them, so each crossing is bounded to one clk_fast period and its hold check is dropped.
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks {clk_fast clk_div2 clk_div4}]
+# Hold is meaningless across the asynchronous boundary
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks {clk_fast clk_div2 clk_div4}]
+# The way back to clk_cfg has the same handshake, with the same bound
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks {clk_fast clk_div2 clk_div4}] -to [get_clocks clk_cfg]
+# Hold is meaningless across the asynchronous boundary
+set_false_path -hold -from [get_clocks {clk_fast clk_div2 clk_div4}] -to [get_clocks clk_cfg]
+
+# RESETS
+# rst_fast_n is asserted asynchronously and released through a synchronizer on clk_fast.
+# Its wire to the synchronizer is bounded to one clk_fast period.
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_fast_n]
+# An asynchronous input has no hold relation to any clock
+set_false_path -hold -from [get_ports rst_fast_n]
+# rst_cfg_n is released through a synchronizer on clk_cfg, and gets the same bound
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_cfg_n]
+# An asynchronous input has no hold relation to any clock
+set_false_path -hold -from [get_ports rst_cfg_n]
