@@ -54,3 +54,19 @@ bench:
 
 clean:
 	rm -rf $(BUILD)
+
+# BACK END
+.PHONY: scan cts groute route final
+scan: $(BUILD)/5_1_scan.odb
+cts: $(BUILD)/5_2_cts.odb
+groute: $(BUILD)/6_1_groute.odb
+route: $(BUILD)/6_2_route.odb
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/5_1_scan.odb: $(BUILD)/4_place.odb flow/scan_stitch.tcl flow/timing.tcl $(SDC)
+	$(call stage,$(OPENROAD) flow/scan_stitch.tcl,5_1_scan)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

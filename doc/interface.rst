@@ -141,7 +141,7 @@ Streams
 
 The reference and observation inputs carry one sample per clk_fast cycle in
 which TVALID is high. They have no TREADY. Samples that arrive while capture is
-not armed are dropped and counted. Samples that arrive during ``rst_fast_n``
+not armed and outside every window are dropped and counted. Samples that arrive during ``rst_fast_n``
 are dropped and not counted.
 
 After ``START`` is accepted, capture is armed. The trigger is the first clk_fast
@@ -341,8 +341,8 @@ A ``CTRL`` write with more than one command bit set is ignored and sets
        ``TAP_SAT`` and ``SCALE`` are updated, the taps are loaded at the next
        frame boundary and a pass starts.
    * - ``FIR_START``
-     - no estimate running or pending, no pass running, and a capture completed
-       since reset
+     - no estimate running or pending, no pass running, and the last capture
+       completed without a gap
      - A pass starts, after any pending load.
    * - ``LOAD_TAPS``
      - no estimate running or pending
@@ -379,14 +379,22 @@ Meeting requests
    * - Two ``STATUS`` events in one cycle
      - both are recorded
    * - ``DROP_COUNT`` write while a drop is counted
-     - the order is free: the count is 0 or 1 afterwards
+     - the count is 1 afterwards
+   * - ``START`` within 7 clk_fast cycles after an estimate ends
+     - held (``START_PENDING``) until the divided domains have seen the end,
+       then handled as any ``START``
+   * - ``START`` after an estimate has completed but before its pass has begun
+       reading
+     - held behind that pass like a ``START`` during a pass
+   * - ``FIR_START`` after a capture aborted by a gap
+     - ignored, ``CMD_REJECTED``, since the SRAMs hold parts of two captures
 
 Resets
 ------
 
 ``rst_fast_n`` must be low for at least 8 clk_fast cycles, and ``rst_cfg_n`` for
-at least 3 clk_cfg cycles. Each side leaves reset 3 cycles of its clock after
-its port rises.
+at least 3 clk_cfg cycles. Each side leaves reset on the fourth edge of its
+clock after its port rises.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +413,7 @@ its port rises.
      - ``cfg_ack`` rises only after the fast side has left reset, and the access
        takes effect on the registers out of reset.
    * - ``rst_cfg_n`` alone, during a register transfer
-     - ``cfg_ack`` falls at once and the transfer is abandoned; its access may
+     - ``cfg_ack`` falls within 2 clk_cfg cycles and the transfer is abandoned; its access may
        or may not have taken effect. Estimate and pass go on.
    * - Transfer started in the first cycle after ``rst_cfg_n``
      - The request is served once the clk_cfg side has left reset.

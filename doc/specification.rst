@@ -398,7 +398,7 @@ schedules above.
      - autocorrelation lags after the second transform
      - 64
    * - Levinson
-     - 16n + 7 FMA issues for each order n, plus dependency tails
+     - 16n + 2 FMA issues for each order n, 8,006 in all, plus dependency tails
      - 8,500
    * - Tap rounding and load
      - 32 taps
@@ -479,8 +479,9 @@ Resets
 
 Unit flops use synchronous reset, because ASAP7 scan flops have no reset pin.
 The 8-cycle minimum covers the synchronizer, the domain reset registers and one
-forced edge in each divided domain, with margin. Each domain leaves reset three
-clk_fast (or clk_cfg) cycles after the port is released.
+forced edge in each divided domain, with margin. The domain resets fall on the
+fourth clock edge after the port rises, and for the three fast domains that edge
+is the last forced one.
 
 A reset of ``rst_fast_n`` alone aborts any estimate and pass, clears every
 register of the three fast domains (control registers return to their defaults,
@@ -512,11 +513,17 @@ Modes
    * - shift
      - ``constraints/shift.sdc``
      - clk_scan on port clk_fast
-     - test_mode 1, scan_en 1
+     - test_mode 1 (scan_en left free)
 
 Scan uses 16 chains, each inside one clock domain, stitched by location. Clock
 gates take ``test_mode`` on their test enable, so in shift every gate passes
 clk_scan and the clk_cfg mux selects it.
+
+The shift constraints leave ``scan_en`` free, so that both the shift paths and
+the capture cycle are timed on clk_scan. In the capture cycle the clk_cfg and
+clk_fast registers share one clk_scan edge through trees that are not balanced
+against each other, and the register-port handshake flops must meet hold there.
+The shift mode therefore carries no crossing exception.
 
 Floorplan
 ---------

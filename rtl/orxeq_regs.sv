@@ -212,16 +212,28 @@ module orxeq_regs #(
   assign sw_tap_wdata = {access_wdata[29:16], access_wdata[13:0]};
 
   // CAPTURE STATUS
+  // A new arm invalidates the stored capture, and a gap keeps it invalid, because the
+  // SRAMs then hold parts of two captures.
   logic capture_busy_last;
+  logic capture_failed;
 
   always_ff @(posedge clk_fast) begin
     if (rst_fast) begin
       capture_busy_last <= 1'b0;
       capture_done      <= 1'b0;
+      capture_failed    <= 1'b0;
     end else begin
       capture_busy_last <= cap_busy;
-      if (capture_busy_last && !cap_busy && !cap_gap) begin
-        capture_done <= 1'b1;
+      if (cap_arm) begin
+        capture_done   <= 1'b0;
+        capture_failed <= 1'b0;
+      end else begin
+        if (cap_gap) begin
+          capture_failed <= 1'b1;
+        end
+        if (capture_busy_last && !cap_busy && !cap_gap && !capture_failed) begin
+          capture_done <= 1'b1;
+        end
       end
     end
   end

@@ -1,0 +1,57 @@
+#!/bin/bash
+set -uo pipefail
+
+THREADS=${THREADS:-4}
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+# Runs one named step with its log, and counts it
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $logs/$name.log:"
+    tail -n 20 "$logs/$name.log"
+  fi
+}
+
+# A PARTIAL verdict is the best a run with --only or --early can give
+signoff_step() {
+  signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PARTIAL"
+}
+
+# MODEL AND UNIT TESTS
+step model /usr/bin/python3 model/test_model.py
+for unit in tests/unit/*/run.sh; do
+  step "unit_$(basename "$(dirname "$unit")")" bash "$unit"
+done
+
+# SIGN-OFF OF THE SOURCES, BESIDE THE FLOW
+signoff_step signoff/orxeq.toml --only lock,design,bench,mutants --out build/signoff_ci \
+  > "$logs/signoff_sources.log" 2>&1 &
+sources_pid=$!
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make ci-flow THREADS="$THREADS"
+step early signoff_step signoff/orxeq.toml --early build/orxeq/4_place_global.odb
+step floorplan env CHECK_ODB=build/orxeq/4_place_global.odb \
+  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+
+if wait $sources_pid; then
+  passed=$((passed + 1))
+  echo "PASS  signoff lock, design, bench, mutants"
+else
+  failed=$((failed + 1))
+  echo "FAIL  signoff lock, design, bench, mutants, last lines of $logs/signoff_sources.log:"
+  tail -n 30 "$logs/signoff_sources.log"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
