@@ -27,7 +27,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
-ci-flow: $(BUILD)/4_place_global.odb
+ci-flow: $(BUILD)/4_place.odb
 
 $(BUILD)/1_synth.v: flow/synth.tcl flow/platform.tcl $(RTL_FILES) $(RTL)
 	$(call stage,$(YOSYS) -c flow/synth.tcl,1_synth)
@@ -56,7 +56,7 @@ clean:
 	rm -rf $(BUILD)
 
 # BACK END
-.PHONY: scan cts groute route final
+.PHONY: scan cts groute route final check-scan
 scan: $(BUILD)/5_1_scan.odb
 cts: $(BUILD)/5_2_cts.odb
 groute: $(BUILD)/6_1_groute.odb
@@ -70,3 +70,51 @@ $(BUILD)/5_1_scan.odb: $(BUILD)/4_place.odb flow/scan_stitch.tcl flow/timing.tcl
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# LAYOUT PICTURE
+# The committed picture in doc/images comes from this rule
+PICTURE_ODB ?= $(BUILD)/4_place.odb
+.PHONY: picture
+picture: $(PICTURE_ODB) scripts/layout_picture.tcl
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(BUILD)/reports/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+	convert $(BUILD)/reports/layout.png -colors 32 doc/images/orxeq_layout.png
+
+$(BUILD)/5_2_cts.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $(SDC)
+	$(call stage,$(OPENROAD) flow/cts.tcl,5_2_cts)
+
+# Clock arrivals and slews of a stage at one corner
+clock-report-%: $(BUILD)/%.odb
+	@for corner in TT SS FF; do \
+	  $(STAGE_ENV) CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl \
+	    > $(BUILD)/logs/clock_$*_$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/reports/clock_$*_$$corner.txt; done
+
+CHECK_SCAN_ODB ?= $(BUILD)/6_final.odb
+check-scan: $(CHECK_SCAN_ODB)
+	CHECK_ODB=$(CHECK_SCAN_ODB) CHAIN_LIST=$(BUILD)/reports/scan_chains.txt \
+	  openroad -threads 1 -no_splash -exit flow/check_scan.tcl
+
+$(BUILD)/6_1_groute.odb: $(BUILD)/5_2_cts.odb flow/groute.tcl flow/corners.tcl $(SDC)
+	$(call stage,$(OPENROAD) flow/groute.tcl,6_1_groute)
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
+	$(call stage,THREADS=$(THREADS) $(OPENROAD) flow/route.tcl,6_2_route)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_2_route.odb flow/final.tcl flow/corners.tcl $(SDC)
+	$(call stage,$(OPENROAD) flow/final.tcl,6_final)
+
+# The LEF paths of the KLayout technology count from the DEF's folder
+LEF_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x64.lef fakeram7_128x64.lef fakeram7_256x32.lef)
+CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+# The macros have no GDS and stay black boxes
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD)
+	$(call stage,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=orxeq -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,6_gds)

@@ -38,10 +38,10 @@ signoff_step signoff/orxeq.toml --only lock,design,bench,mutants --out build/sig
   > "$logs/signoff_sources.log" 2>&1 &
 sources_pid=$!
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# FLOW THROUGH PLACEMENT
 step flow make ci-flow THREADS="$THREADS"
-step early signoff_step signoff/orxeq.toml --early build/orxeq/4_place_global.odb
-step floorplan env CHECK_ODB=build/orxeq/4_place_global.odb \
+step early signoff_step signoff/orxeq.toml --early build/orxeq/4_place.odb
+step floorplan env CHECK_ODB=build/orxeq/4_place.odb \
   openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
 if wait $sources_pid; then
