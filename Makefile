@@ -118,3 +118,38 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(call stage,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=orxeq -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+
+# OWN SIGN-OFF CHECKS
+.PHONY: four-state scan-shift check-clocks check-vt checks
+FINAL_ODB = $(BUILD)/6_final.odb
+SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_1_scan.odb)
+CLOCK_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_2_cts.odb)
+VT_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_1_scan.odb)
+# Parasitics of the sign-off run, one SPEF for each corner, only with the final database
+SIGNOFF_SPEF = build/signoff/orxeq/parasitics/CORNER.spef
+CLOCK_SPEF ?= $(if $(and $(wildcard $(FINAL_ODB)),$(wildcard $(subst CORNER,slow,$(SIGNOFF_SPEF)))),$(SIGNOFF_SPEF),)
+
+four-state:
+	bash scripts/four_state.sh
+
+scan-shift:
+	bash scripts/scan_shift.sh $(SCAN_ODB)
+
+check-clocks:
+	CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -threads 1 -no_splash -exit scripts/check_clocks.tcl
+
+check-vt:
+	CHECK_ODB=$(VT_ODB) openroad -threads 1 -no_splash -exit scripts/check_vt.tcl
+
+# Every check runs even after another has failed
+checks:
+	@failed=""; \
+	for target in four-state scan-shift check-clocks check-vt; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"
+
+$(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $(SDC)
+	$(call stage,STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)

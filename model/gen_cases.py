@@ -22,6 +22,8 @@ ADDRESS_FLOOR = 0x0007
 
 CHANNEL = np.array([0.70, 0.14 + 0.10j, -0.07 + 0.05j, 0.025 - 0.03j])
 SHORT_CHANNEL = np.array([0.68 - 0.12j, 0.12 + 0.09j, -0.06 + 0.04j])
+# Observation at low gain, so the main inverse tap exceeds the 14-bit range
+LOW_GAIN_CHANNEL = 0.3 * SHORT_CHANNEL
 
 CASES = {
     'workload': dict(seed=101, level=-9.0, channel=CHANNEL, ref_delay=3, obs_delay=11, segments=7),
@@ -31,6 +33,7 @@ CASES = {
     'obs255': dict(seed=105, level=-9.0, channel=CHANNEL, ref_delay=0, obs_delay=255, segments=1),
     'lowlevel': dict(seed=106, level=-15.0, channel=CHANNEL, ref_delay=3, obs_delay=11, segments=7),
     'short': dict(seed=107, level=-9.0, channel=SHORT_CHANNEL, ref_delay=0, obs_delay=0, segments=1),
+    'sat': dict(seed=108, level=-9.0, channel=LOW_GAIN_CHANNEL, ref_delay=0, obs_delay=0, segments=1),
 }
 NO_SATURATION = ('workload', 'short', 'ref255', 'obs255', 'lowlevel')
 

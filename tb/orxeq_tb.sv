@@ -630,6 +630,19 @@ module orxeq_tb;
     end
   endtask
 
+  task automatic wait_frames_done(input int target, input int max_cycles, input string what);
+    int cycles;
+    cycles = 0;
+    while (frames_done < target) begin
+      @(posedge clk_fast);
+      cycles++;
+      if (cycles > max_cycles) begin
+        fail($sformatf("%s: frame not complete after %0d clk_fast cycles (%0d samples)", what, max_cycles, out_index));
+        $finish;
+      end
+    end
+  endtask
+
   task automatic wait_out_index(input int index, input int max_cycles, input string what);
     int cycles;
     cycles = 0;
@@ -809,6 +822,15 @@ module orxeq_tb;
     $display("FIGURE mac_lanes %0d", lanes);
   endtask
 
+  // TEST: TAP SATURATION
+
+  task automatic test_saturation();
+    load_case("sat");
+    if (case_expect[2][0] !== 1'b1)
+      fail("case sat: the model expects no TAP_SAT");
+    run_case("sat", 200000);
+  endtask
+
   // TEST: BACKPRESSURE
 
   task automatic test_backpressure();
@@ -818,6 +840,64 @@ module orxeq_tb;
     ready_mode = 2;
     run_case("short", 200000);
     ready_mode = 0;
+    sweep_tap_read_at_copy();
+  endtask
+
+  // A TAP read raced against the copy at a frame boundary. The pass stalls
+  // on its last sample with a copy pending, and eq_tready rises the offset
+  // in clk_fast cycles after cfg_req of the read. Each copy inverts every
+  // bit of the tap, so that a mix of the two sets cannot pass for either.
+  task automatic sweep_tap_read_at_copy();
+    logic [31:0] active [0:31];
+    logic [31:0] written;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    int offset;
+    int index;
+    int old_seen;
+    int new_seen;
+    int target;
+
+    for (int k = 0; k < 32; k++)
+      active[k] = case_taps[k][31:0];
+    index = 5;
+    old_seen = 0;
+    new_seen = 0;
+    for (offset = 0; offset <= 12; offset++) begin
+      old_value = active[index];
+      written = {2'b00, ~old_value[29:16], 2'b00, ~old_value[13:0]};
+      new_value = tap_read_value(written);
+      expect_frame_from_taps(active);
+      arm_frame();
+      ready_hold_index = FRAME_LENGTH - 1;
+      cfg_write(ADDR_CTRL, CMD_FIR_START);
+      cfg_write(ADDR_TAP + 16'(index), written);
+      cfg_write(ADDR_CTRL, CMD_LOAD_TAPS);
+      wait_out_index(FRAME_LENGTH - 1, 40000, "pass held on its last sample");
+      expect_status_bit(LOAD_PENDING, 1'b1, "LOAD_TAPS during the held pass");
+      target = frames_done + 1;
+      fork
+        cfg_read(ADDR_TAP + 16'(index), rdata);
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (offset) @(negedge clk_fast);
+          ready_hold_index = -1;
+        end
+      join
+      wait_frames_done(target, 1000, "held last sample");
+      if (rdata === old_value)
+        old_seen++;
+      else if (rdata === new_value)
+        new_seen++;
+      else
+        fail($sformatf("TAP[%0d] read at the copy (offset %0d) is 0x%08h, old 0x%08h, new 0x%08h",
+                       index, offset, rdata, old_value, new_value));
+      active[index] = new_value;
+      expect_register(ADDR_TAP + 16'(index), new_value, "TAP after the copy at the frame boundary");
+    end
+    if (old_seen == 0 || new_seen == 0)
+      fail($sformatf("tap read sweep saw %0d old and %0d new values, so it missed the copy", old_seen, new_seen));
   endtask
 
   // TEST: GAP
@@ -869,6 +949,93 @@ module orxeq_tb;
     wait_frame(200000, "gap: clean estimate");
     wait_cfg_cycles(2);
     check_case_results();
+
+    sweep_gap_end();
+  endtask
+
+  // A CTRL write raced against a gap, both timed from one clk_cfg falling
+  // edge. TVALID drops the offset in clk_fast cycles after it, and cfg_req
+  // rises three clk_cfg cycles (33.75 clk_fast cycles) after it. A phase of
+  // 0 to 3 picks the edge by its quarter of the clk_fast cycle, because the
+  // cycle in which the write takes effect moves with that phase.
+  task automatic gap_race(input int offset, input int phase, input logic [31:0] command,
+                          output logic [31:0] status);
+    logic [31:0] rdata;
+    real         position;
+    clear_sticky();
+    start_capture();
+    do begin
+      @(negedge clk_cfg);
+      position = $realtime / fast_period;
+    end while (phase >= 0 && int'($floor(4.0 * (position - $floor(position)))) != phase);
+    fork
+      begin
+        @(negedge clk_fast);
+        ref_tvalid = 1'b1;
+        obs_tvalid = 1'b1;
+        repeat (offset) @(negedge clk_fast);
+        ref_tvalid = 1'b0;
+        obs_tvalid = 1'b0;
+      end
+      begin
+        repeat (3) @(negedge clk_cfg);
+        cfg_access(1'b1, ADDR_CTRL, command, rdata, 1'b1, 1'b1);
+      end
+    join
+    read_status(status);
+  endtask
+
+  // The sweep runs from a gap well after the write to one well before it,
+  // so every START lands first inside the estimate, then in the cycles
+  // right after its end, then later.
+  task automatic sweep_gap_end();
+    logic [31:0] status;
+    int offset;
+    int phase;
+    int accepted;
+    int refused;
+    int boundary;
+
+    accepted = 0;
+    refused = 0;
+    boundary = 0;
+    for (offset = 56; offset >= 16; offset--) begin
+      gap_race(offset, -1, CMD_START, status);
+      if (status[CAPTURE_GAP] !== 1'b1)
+        fail($sformatf("START race at offset %0d: CAPTURE_GAP not set (STATUS 0x%08h)", offset, status));
+      if (status[CMD_REJECTED] === 1'b1) begin
+        refused++;
+        if (status[4:0] !== 5'h0)
+          fail($sformatf("START race at offset %0d: rejected but STATUS 0x%08h", offset, status));
+      end else begin
+        accepted++;
+        if (accepted == 1)
+          boundary = offset;
+        if (status[4:0] !== 5'h3 || status[START_DEFERRED] !== 1'b0)
+          fail($sformatf("START race at offset %0d: STATUS 0x%08h, expected capture armed", offset, status));
+        if (accepted == 1 || accepted == 4) begin
+          clear_sticky();
+          expect_case_frame();
+          arm_frame();
+          drive_case_streams(-1, -1);
+          wait_frame(200000, $sformatf("estimate of a START at offset %0d", offset));
+          wait_cfg_cycles(2);
+          check_case_results();
+        end else begin
+          gap_abort_quickly();
+        end
+      end
+    end
+    if (refused == 0 || accepted < 8)
+      fail($sformatf("START race: %0d rejected and %0d taken, the sweep missed the end of the estimate", refused, accepted));
+
+    // A rejected command in the cycle of the abort records both
+    for (offset = boundary + 6; offset >= boundary - 4; offset--)
+      for (phase = 0; phase < 4; phase++) begin
+        gap_race(offset, phase, CMD_START | CMD_FIR_START, status);
+        if (status[CAPTURE_GAP] !== 1'b1 || status[CMD_REJECTED] !== 1'b1 || status[4:0] !== 5'h0)
+          fail($sformatf("rejected write raced with a gap at offset %0d, phase %0d: STATUS 0x%08h", offset, phase, status));
+      end
   endtask
 
   // TEST: COMMANDS
@@ -891,6 +1058,7 @@ module orxeq_tb;
     logic [31:0] short_taps [0:31];
     logic [31:0] zero_taps [0:31];
     int k;
+    int target;
 
     // Idle: no capture yet, so FIR_START is refused
     expect_rejected(ADDR_CTRL, CMD_FIR_START, "FIR_START before any capture");
@@ -1030,6 +1198,40 @@ module orxeq_tb;
     check_case_results();
     if (frames_done != 4)
       fail($sformatf("%0d frames in the commands run, expected 4", frames_done));
+
+    // START after an estimate has completed, before its pass has begun reading
+    clear_sticky();
+    expect_frame_from_taps(zero_taps);
+    arm_frame();
+    ready_hold_index = FRAME_LENGTH - 1;
+    cfg_write(ADDR_CTRL, CMD_FIR_START);
+    wait_out_index(FRAME_LENGTH - 1, 40000, "pass ahead of the estimate");
+    cfg_write(ADDR_CTRL, CMD_START);
+    for (k = 0; k < FRAME_LENGTH; k++)
+      next_out[k] = case_out[k][31:0];
+    next_armed = 1'b1;
+    drive_case_streams(-1, -1);
+    wait_status(32'h2, 32'h0, 20000, "estimate during the held sample");
+    cfg_write(ADDR_CTRL, CMD_START);
+    read_status(status);
+    if (status[START_PENDING] !== 1'b1 || status[START_DEFERRED] !== 1'b1 || status[CAPTURE_BUSY] !== 1'b0
+        || status[CMD_REJECTED] !== 1'b0 || status[LOAD_PENDING] !== 1'b1)
+      fail($sformatf("START before the pass of a completed estimate: STATUS 0x%08h", status));
+    ready_hold_index = -1;
+    target = frames_done + 2;
+    wait_frame(1000, "held last sample");
+    wait_out_index(100, 40000, "pass of the completed estimate");
+    expect_status_bit(CAPTURE_BUSY, 1'b0, "START held behind the pass of a completed estimate");
+    wait_status(32'h9, 32'h1, 400, "capture armed behind the pass");
+    clear_sticky();
+    wait_frames_done(target, 40000, "pass of the completed estimate");
+    load_case("short");
+    expect_case_frame();
+    arm_frame();
+    drive_case_streams(-1, -1);
+    wait_frame(200000, "estimate of the held START");
+    wait_cfg_cycles(2);
+    check_case_results();
   endtask
 
   // TEST: RESET OF THE FAST SIDE
@@ -1263,8 +1465,39 @@ module orxeq_tb;
 
   // TEST: BOTH RESETS
 
+  task automatic both_resets_pulse();
+    stream_abort = 1'b1;
+    fast_reset_active = 1'b1;
+    cfg_reset_active = 1'b1;
+    frame_armed = 1'b0;
+    @(negedge clk_fast);
+    rst_fast_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    fork
+      begin
+        repeat (8) @(negedge clk_fast);
+        rst_fast_n = 1'b1;
+      end
+      begin
+        // clk_cfg cycles counted from its own first edge in the reset
+        @(posedge clk_cfg);
+        repeat (3) @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+      end
+    join
+    wait_fast_cycles(4);
+    fast_reset_active = 1'b0;
+    wait_cfg_cycles(4);
+    ack_previous = cfg_ack;
+    req_previous = cfg_req;
+    cfg_reset_active = 1'b0;
+  endtask
+
   task automatic test_reset_both();
     logic [31:0] taps [0:31];
+    logic [31:0] status;
+    realtime     reset_time;
+    int          latency;
     int k;
 
     cfg_write(ADDR_IRQ_ENABLE, $urandom & STICKY_MASK);
@@ -1283,34 +1516,44 @@ module orxeq_tb;
       drive_random_streams(1600, 1'b1, 1'b1);
       begin
         wait_fast_cycles($urandom_range(100, 1500));
-        stream_abort = 1'b1;
-        fast_reset_active = 1'b1;
-        cfg_reset_active = 1'b1;
-        frame_armed = 1'b0;
-        @(negedge clk_fast);
-        rst_fast_n = 1'b0;
-        rst_cfg_n = 1'b0;
-        fork
-          begin
-            repeat (8) @(negedge clk_fast);
-            rst_fast_n = 1'b1;
-          end
-          begin
-            // clk_cfg cycles counted from its own first edge in the reset
-            @(posedge clk_cfg);
-            repeat (3) @(negedge clk_cfg);
-            rst_cfg_n = 1'b1;
-          end
-        join
-        wait_fast_cycles(4);
-        fast_reset_active = 1'b0;
-        wait_cfg_cycles(4);
-        ack_previous = cfg_ack;
-        req_previous = cfg_req;
-        cfg_reset_active = 1'b0;
+        both_resets_pulse();
       end
     join
     check_reset_values("after both resets");
+    run_case("short", 200000);
+
+    // Late in the estimate, while the Levinson recursion runs. The budget
+    // gives it about 34,000 clk_fast cycles ahead of 256 for the tap load.
+    latency = cycles_between(trigger_time, first_valid_time);
+    random_taps(taps, 8191);
+    load_taps(taps);
+    cfg_write(ADDR_IRQ_ENABLE, STICKY_MASK);
+    clear_sticky();
+    cfg_write(ADDR_CTRL, 32'h3);
+    start_capture();
+    trigger_time = 0.0;
+    fork
+      drive_case_streams(-1, -1);
+      begin
+        wait (trigger_time > 0.0);
+        reset_time = trigger_time + real'(latency - 4000) * fast_period;
+        while ($realtime < reset_time - 2000.0 * fast_period)
+          @(posedge clk_fast);
+        read_status(status);
+        if (status[ESTIMATE_BUSY] !== 1'b1 || status[CAPTURE_BUSY] !== 1'b0 || status[DONE] !== 1'b0)
+          fail($sformatf("reset_both: STATUS 0x%08h before the reset late in the estimate", status));
+        while ($realtime < reset_time)
+          @(posedge clk_fast);
+        both_resets_pulse();
+      end
+    join
+    check_reset_values("after both resets late in an estimate");
+    while ($realtime < reset_time + 20000.0 * fast_period)
+      @(posedge clk_fast);
+    read_status(status);
+    check_equal("STATUS long after both resets late in an estimate", status, 32'h0);
+    for (k = 0; k < 32; k++)
+      expect_register(ADDR_TAP + 16'(k), 32'h0, $sformatf("TAP[%0d] long after both resets", k));
     run_case("short", 200000);
   endtask
 
@@ -1351,6 +1594,48 @@ module orxeq_tb;
         fail($sformatf("clearing STATUS bit %0d changed others (0x%08h)", bit_index, status));
       if (cfg_irq !== 1'b0)
         fail($sformatf("cfg_irq stays high after clearing bit %0d", bit_index));
+    end
+  endtask
+
+  // A DROP_COUNT write inside a run of drops on both streams. The drop of
+  // the write cycle counts 1, and every later drop adds to it. The write
+  // cycle lies between cfg_req and cfg_ack, and a sample takes up to 8
+  // cycles from the port to its count, which gives the bounds.
+  task automatic check_drop_clear_in_drop();
+    logic [31:0] value;
+    realtime     request_time;
+    realtime     ack_time;
+    realtime     stream_end;
+    int          after_ack;
+    int          after_request;
+    int          count;
+
+    fork
+      drive_random_streams(1200, 1'b1, 1'b1);
+      begin
+        wait_fast_cycles(600);
+        fork
+          cfg_write(ADDR_DROP_COUNT, 32'h0);
+          begin
+            wait (cfg_req === 1'b1);
+            request_time = $realtime;
+          end
+        join
+        ack_time = ack_rise_time;
+      end
+    join
+    stream_end = $realtime;
+    wait_fast_cycles(20);
+    cfg_read(ADDR_DROP_COUNT, value);
+    after_ack = cycles_between(ack_time, stream_end) - 1;
+    after_request = cycles_between(request_time, stream_end) + 9;
+    if (after_ack < 100)
+      fail($sformatf("drop run ended %0d cycles after cfg_ack of the DROP_COUNT write", after_ack));
+    for (int field = 0; field < 2; field++) begin
+      count = int'(field == 0 ? value[15:0] : value[31:16]);
+      if (count < after_ack + 1 || count > after_request + 1)
+        fail($sformatf("DROP_COUNT field %0d is %0d after a write inside a drop run, expected %0d to %0d",
+                       field, count, after_ack + 1, after_request + 1));
     end
   endtask
 
@@ -1432,6 +1717,13 @@ module orxeq_tb;
     expect_register(ADDR_DROP_COUNT, 32'h0005_FFFF, "DROP_COUNT saturated");
     cfg_write(ADDR_DROP_COUNT, 32'h12345678);
     expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a second write");
+    drive_random_streams(7, 1'b1, 1'b0);
+    drive_random_streams(65540, 1'b0, 1'b1);
+    wait_fast_cycles(20);
+    expect_register(ADDR_DROP_COUNT, 32'hFFFF_0007, "DROP_COUNT observation saturated");
+    check_drop_clear_in_drop();
+    cfg_write(ADDR_DROP_COUNT, 32'h0);
+    expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after the clear in a drop");
 
     // Sticky bits: CMD_REJECTED and CAPTURE_GAP
     cfg_write(ADDR_CTRL, 32'h3);
@@ -1503,6 +1795,7 @@ module orxeq_tb;
     if (test_name == "zero") begin
       test_claimed = 1'b1;
       run_case("zero", 200000);
+      test_saturation();
       test_finished = 1'b1;
     end
   end
