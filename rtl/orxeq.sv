@@ -41,6 +41,7 @@ module orxeq #(
   logic rst_cfg;
   logic div2_edge_next;
   logic div4_edge_next;
+  logic cfg_running;
 
   orxeq_clkrst u_clkrst (
     .clk_fast      (clk_fast),
@@ -56,7 +57,8 @@ module orxeq #(
     .rst_div4      (rst_div4),
     .rst_cfg       (rst_cfg),
     .div2_edge_next(div2_edge_next),
-    .div4_edge_next(div4_edge_next)
+    .div4_edge_next(div4_edge_next),
+    .cfg_running   (cfg_running)
   );
 
   // CONTROL
@@ -218,6 +220,7 @@ module orxeq #(
   ) u_regs (
     .clk_cfg      (clk_cfg_gated),
     .rst_cfg      (rst_cfg),
+    .cfg_running  (cfg_running),
     .clk_fast     (clk_fast),
     .rst_fast     (rst_fast),
     .cfg_req      (cfg_req),

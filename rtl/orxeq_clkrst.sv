@@ -13,7 +13,8 @@ module orxeq_clkrst (
   output logic rst_div4,
   output logic rst_cfg,
   output logic div2_edge_next,
-  output logic div4_edge_next
+  output logic div4_edge_next,
+  output logic cfg_running     // low from the moment rst_cfg_n falls
 );
 
   // RESET SYNCHRONIZERS
@@ -47,6 +48,7 @@ module orxeq_clkrst (
   // Test mode takes the port resets straight to the domain registers
   assign fast_reset_request = test_mode ? ~rst_fast_n : ~fast_released;
   assign cfg_reset_request  = test_mode ? ~rst_cfg_n  : ~cfg_released;
+  assign cfg_running        = test_mode ? rst_cfg_n   : cfg_released;
 
   // DIVIDER COUNTER
   logic [1:0] phase;

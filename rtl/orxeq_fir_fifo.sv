@@ -35,19 +35,39 @@ module orxeq_fir_fifo #(
     end
   end
 
+  // Only the top bit of an entry (the frame's last flag) has a reset, so that the
+  // stream's control outputs are defined from reset on.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     if (index < DEPTH - 1) begin : g_shift
       always_ff @(posedge clk_fast) begin
         if (write_here[index]) begin
-          entry[index] <= push_data;
+          entry[index][WIDTH-2:0] <= push_data[WIDTH-2:0];
         end else if (pop) begin
-          entry[index] <= entry[index+1];
+          entry[index][WIDTH-2:0] <= entry[index+1][WIDTH-2:0];
+        end
+      end
+
+      always_ff @(posedge clk_fast) begin
+        if (rst_fast) begin
+          entry[index][WIDTH-1] <= 1'b0;
+        end else if (write_here[index]) begin
+          entry[index][WIDTH-1] <= push_data[WIDTH-1];
+        end else if (pop) begin
+          entry[index][WIDTH-1] <= entry[index+1][WIDTH-1];
         end
       end
     end else begin : g_top
       always_ff @(posedge clk_fast) begin
         if (write_here[index]) begin
-          entry[index] <= push_data;
+          entry[index][WIDTH-2:0] <= push_data[WIDTH-2:0];
+        end
+      end
+
+      always_ff @(posedge clk_fast) begin
+        if (rst_fast) begin
+          entry[index][WIDTH-1] <= 1'b0;
+        end else if (write_here[index]) begin
+          entry[index][WIDTH-1] <= push_data[WIDTH-1];
         end
       end
     end

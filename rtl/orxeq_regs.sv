@@ -4,6 +4,7 @@ module orxeq_regs #(
 ) (
   input  logic        clk_cfg,
   input  logic        rst_cfg,
+  input  logic        cfg_running,
   input  logic        clk_fast,
   input  logic        rst_fast,
 
@@ -58,6 +59,7 @@ module orxeq_regs #(
   orxeq_regs_crossing u_crossing (
     .clk_cfg     (clk_cfg),
     .rst_cfg     (rst_cfg),
+    .cfg_running (cfg_running),
     .cfg_req     (cfg_req),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),

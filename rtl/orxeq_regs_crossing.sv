@@ -2,6 +2,7 @@
 module orxeq_regs_crossing (
   input  logic        clk_cfg,
   input  logic        rst_cfg,
+  input  logic        cfg_running,   // asynchronously low in a clk_cfg reset
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [15:0] cfg_addr,
@@ -33,6 +34,7 @@ module orxeq_regs_crossing (
   logic [1:0]  fast_state;
   logic        acknowledge;   // bit 1 of fast_state
   logic        req_synced;
+  logic        cfg_running_synced;
 
   assign request = cfg_state[0];
   assign cfg_ack = cfg_state[1];
@@ -114,13 +116,31 @@ module orxeq_regs_crossing (
     .q  (req_synced)
   );
 
+  // The request level is undefined until the clk_cfg side has been reset, so the fast
+  // side takes no request while that side is in reset or has not left it yet. The
+  // release is asserted asynchronously, so this holds from power-up on.
+  orxeq_sync #(
+    .STAGES     (2),
+    .RESET_VALUE(1'b0),
+    .ASYNC_RESET(1'b0)
+  ) u_sync_running (
+    .clk(clk_fast),
+    .rst(1'b0),
+    .d  (cfg_running),
+    .q  (cfg_running_synced)
+  );
+
+  logic request_valid;
+
+  assign request_valid = req_synced && cfg_running_synced;
+
   always_ff @(posedge clk_fast) begin
-    if (rst_fast && !req_synced) begin
+    if (rst_fast && !request_valid) begin
       fast_state <= FAST_IDLE;
     end else begin
       case (fast_state)
         FAST_IDLE: begin
-          if (req_synced && !rst_fast) begin
+          if (request_valid && !rst_fast) begin
             fast_state <= FAST_ACCESS;
           end
         end
@@ -142,7 +162,7 @@ module orxeq_regs_crossing (
   assign access = (fast_state == FAST_ACCESS) & ~rst_fast;
 
   always_ff @(posedge clk_fast) begin
-    if (fast_state == FAST_IDLE && req_synced && !rst_fast) begin
+    if (fast_state == FAST_IDLE && request_valid && !rst_fast) begin
       access_we    <= hold_we;
       access_addr  <= hold_addr;
       access_wdata <= hold_wdata;

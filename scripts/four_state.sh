@@ -25,9 +25,10 @@ for file in "${rtl[@]}" "${models[@]}" tests/four_state/four_state_tb.sv; do
 done
 
 # ELABORATION
-# FOUR_STATE_SOURCE=elaborated simulates the RTL as yosys read_slang and proc elaborate it,
-# for when Icarus cannot compile the RTL itself
-source_kind=${FOUR_STATE_SOURCE:-rtl}
+# Icarus 13 rejects some constructs of the RTL (enum-valued conditionals, whole unpacked
+# array assignments, loop-indexed packed part-selects), so the default simulates the RTL as
+# yosys read_slang and proc elaborate it. FOUR_STATE_SOURCE=rtl gives the RTL to Icarus.
+source_kind=${FOUR_STATE_SOURCE:-elaborated}
 case $source_kind in
   rtl)
     design=("${rtl[@]}")

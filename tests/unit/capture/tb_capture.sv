@@ -15,6 +15,7 @@ module tb_capture;
   logic rst_cfg;
   logic div2_edge_next;
   logic div4_edge_next;
+  logic cfg_running;
 
   logic [31:0] ref_tdata = '0;
   logic        ref_tvalid = 1'b0;
@@ -53,7 +54,8 @@ module tb_capture;
     .rst_div4      (rst_div4),
     .rst_cfg       (rst_cfg),
     .div2_edge_next(div2_edge_next),
-    .div4_edge_next(div4_edge_next)
+    .div4_edge_next(div4_edge_next),
+    .cfg_running   (cfg_running)
   );
 
   orxeq_capture dut (.*);

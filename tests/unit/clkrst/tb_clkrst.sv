@@ -20,6 +20,7 @@ module tb_clkrst;
   logic rst_cfg;
   logic div2_edge_next;
   logic div4_edge_next;
+  logic cfg_running;
 
   int errors = 0;
 
@@ -157,7 +158,10 @@ module tb_clkrst;
       if (cfg_edges != 4) fail($sformatf("rst_cfg fell %0d edges after release", cfg_edges));
     end
     #1000;
+    if (!cfg_running) fail("cfg_running low with rst_cfg_n released");
     rst_cfg_n = 1'b0;
+    #1;
+    if (cfg_running) fail("cfg_running still high with rst_cfg_n asserted and no clk_cfg edge");
     @(posedge clk_cfg);
     #1;
     if (!rst_cfg) fail("rst_cfg not asserted on the first edge");

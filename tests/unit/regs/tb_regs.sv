@@ -28,6 +28,7 @@ module tb_regs #(
   logic rst_cfg;
   logic div2_edge_next;
   logic div4_edge_next;
+  logic cfg_running;
 
   orxeq_clkrst u_clkrst (
     .clk_fast      (clk_fast),
@@ -43,7 +44,8 @@ module tb_regs #(
     .rst_div4      (rst_div4),
     .rst_cfg       (rst_cfg),
     .div2_edge_next(div2_edge_next),
-    .div4_edge_next(div4_edge_next)
+    .div4_edge_next(div4_edge_next),
+    .cfg_running   (cfg_running)
   );
 
   logic        cfg_req = 1'b0;

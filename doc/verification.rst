@@ -1,0 +1,170 @@
+Verification
+============
+
+The block is verified against the bit-exact reference model at three levels:
+the model's own self-test, a testbench for each unit, and the self-checking
+top-level testbench. The top-level testbench was written from the ORXEQ
+specification and the ORXEQ interface specification by an engineer who did not
+write the RTL, and it sees the design only at its ports.
+
+Reference model
+---------------
+
+``model/orxeq_model.py`` implements every rule of the specification in integer
+arithmetic. ``model/test_model.py`` checks it against exact rational arithmetic
+and NumPy:
+
+- the FMA against ``fractions`` on 8,018 random, cancellation, tie, zero,
+  subnormal and overflow cases
+- the reciprocal over all 128 seed indices (worst relative error 5.96e-8)
+- the FFT against NumPy, forward and inverse (worst 3.3 LSB, bound 13.1)
+- the Levinson recursion against ``numpy.linalg.solve`` on the same lags
+- the estimate end to end: the workload taps improve the error against the
+  reference by 28.8 dB
+
+``model/gen_cases.py`` writes the cases in ``tests/cases/``. All stimulus is
+synthetic and made by the generator.
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Order
+     - Flags
+   * - workload
+     - white reference through a 4-tap channel, gain 0.7, delays 3 and 11,
+       seven segments
+     - 32
+     -
+   * - short
+     - as workload, one segment, delays 0
+     - 32
+     -
+   * - tone
+     - full-scale tone on both streams, seven segments
+     - 21
+     - ORDER_LIMITED
+   * - zero
+     - both streams zero
+     - 0
+     - ORDER_LIMITED
+   * - ref255, obs255
+     - delay 255 on one stream, one segment
+     - 32
+     -
+   * - lowlevel
+     - white reference at -15 dBFS, seven segments
+     - 32
+     -
+   * - sat
+     - short channel at gain 0.3, one segment
+     - 32
+     - TAP_SAT
+
+For lowlevel the normalization keeps the taps within 2.4 LSB of a float64
+solution of the same estimator.
+
+Top-level testbench
+-------------------
+
+``tb/orxeq_tb.sv`` has twelve runs. Each compares every tap, flag and output
+sample with the model, has a watchdog, and ends with ``BENCH PASS`` only when
+all its checks passed. The sign-off tool runs them on the RTL, and later on the
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - workload
+     - seven-segment estimate and full frame, ``FIGURE estimate_div4_cycles``,
+       ``output_interval_cycles`` and ``mac_lanes``
+   * - tone, zero, lowlevel, delay
+     - DR7, DR8, R4, delays of 255 on each stream; zero also runs the sat case
+   * - backpressure
+     - random ``eq_tready``, AXI stability, tap reads across a copy
+   * - gap
+     - a one-cycle TVALID gap on each stream (R3), a START swept across the end
+       of an estimate, two STATUS events in one cycle
+   * - commands
+     - every command accepted and rejected, tap window, LOAD_TAPS at a frame
+       boundary, a START in mid-frame with ``eq_tready`` low (R1)
+   * - reset_fast, reset_cfg, reset_both
+     - each reset alone at its minimum length in mid-estimate, in mid-frame and
+       at every cycle of a register transfer, an access in the first cycle
+       after, both together from a random state and while the solver runs
+       (DR5, DR6)
+   * - regs
+     - reset values, masks, W1C, the interrupt, DROP_COUNT and its saturation
+
+The workload run gives 18,847 clk_div4 cycles from the trigger to the first
+output of the frame, which includes the tap copy and is therefore a little more
+than the time to loaded taps.
+
+Coverage and mutants
+--------------------
+
+``signoff run --only coverage`` gives 99.0% of lines and 97.9% of branches.
+``signoff run --only mutants`` catches all 30 mutants drawn over all modules and
+17 of 20 in control logic. The three survivors cannot change any port:
+
+- ``orxeq_spectral.sv`` line 119, the wait for the reference macro /1 before a
+  stage that reads it: capture fills macro /1 256 clk_div2 cycles after macro
+  /0, and segment 3, the first to read it, starts more than 6,900 clk_div2
+  cycles later, so the wait state is never entered at the top.
+- ``orxeq_solver.sv`` line 150, the clear of ``drain_count`` on leaving the
+  solve state: the counter is already zero there, since it is cleared whenever
+  ``est_run`` is low and the drain runs once an estimate.
+- ``orxeq_solver_pred.sv`` line 180, the state term of the stop test: outside
+  the two states named, the tail count reaches 3 only in the stop state, where
+  the mutant reloads the same state.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it holds
+   * - four-state reset
+     - ``make four-state``
+     - Icarus, four-state: no control output X after both resets at their
+       minimum lengths, and the first register reads defined
+   * - scan shift
+     - ``make scan-shift``
+     - a pattern through all 16 chains in shift mode, with each chain's length
+       and inversion
+   * - clocks
+     - ``make check-clocks``
+     - insertion delay and skew per domain and across exchanging domains, both
+       corners and modes
+   * - Vt mix
+     - ``make check-vt``
+     - SLVT at most 28% of standard cells
+   * - floorplan
+     - ``make check-floorplan``
+     - utilization, keep-out, pin sides, macro orientation, routing layers
+
+Icarus 13 rejects some constructs of the RTL (enum-valued conditionals, whole
+unpacked array assignments, loop-indexed packed part-selects), so the
+four-state check simulates the RTL as Yosys elaborates it. That route found two
+faults, both fixed: ``eq_tlast`` came from FIFO entries without reset, and at
+the minimum reset lengths the fast side could take the clk_cfg side's request
+level before that side had been reset. The fast side now takes no request while
+the clk_cfg side is in reset, through a synchronizer of the asynchronously
+asserted clk_cfg release.
+
+Known weaknesses
+----------------
+
+- Unit testbenches drive behavioural models of the neighbouring units, so the
+  unit interfaces are exercised together only by the top-level bench.
+- The FFT's saturation is not reached by any case.
+- Verilator is two-state, so the bench's X checks act only in the four-state
+  run.
+- The DROP_COUNT write rule is checked as a bound, since a write over the
+  asynchronous port lands at a cycle the bench cannot fix.
