@@ -46,8 +46,9 @@ $(BUILD)/4_place.odb: $(PLACE_INPUTS)
 $(BUILD)/4_place_global.odb: $(PLACE_INPUTS)
 	$(call stage,STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl,4_place_global)
 
-check-floorplan: $(BUILD)/4_place.odb
-	CHECK_ODB=$(BUILD)/4_place.odb openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+FLOORPLAN_ODB ?= $(BUILD)/4_place.odb
+check-floorplan: $(FLOORPLAN_ODB)
+	CHECK_ODB=$(FLOORPLAN_ODB) openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
 bench:
 	signoff run signoff/orxeq.toml --only bench --out build/signoff_bench
@@ -126,7 +127,7 @@ SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_1_scan.odb)
 CLOCK_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_2_cts.odb)
 VT_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_1_scan.odb)
 # Parasitics of the sign-off run, one SPEF for each corner, only with the final database
-SIGNOFF_SPEF = build/signoff/orxeq/parasitics/CORNER.spef
+SIGNOFF_SPEF = build/signoff_full/parasitics/CORNER.spef
 CLOCK_SPEF ?= $(if $(and $(wildcard $(FINAL_ODB)),$(wildcard $(subst CORNER,slow,$(SIGNOFF_SPEF)))),$(SIGNOFF_SPEF),)
 
 four-state:
@@ -145,11 +146,21 @@ check-vt:
 # Every check runs even after another has failed
 checks:
 	@failed=""; \
-	for target in four-state scan-shift check-clocks check-vt; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	for target in four-state scan-shift check-clocks check-vt check-floorplan; do \
+	  $(MAKE) --no-print-directory $$target FLOORPLAN_ODB=$(VT_ODB) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
 $(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $(SDC)
 	$(call stage,STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)
+
+# SIGN-OFF
+# The whole run: every stage to GDS, the sign-off command on the final database, and the
+# project's own checks
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/orxeq.toml --out build/signoff_full || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -61,6 +61,15 @@ set_input_delay {*}$fast -min 0 [get_ports eq_tready]
 set_output_delay {*}$fast -max 360 [get_ports {eq_tdata[*] eq_tvalid eq_tlast}]
 set_output_delay {*}$fast -min 0 [get_ports {eq_tdata[*] eq_tvalid eq_tlast}]
 
+# SCAN PORTS
+# In func the scan_en case value disables every SI pin, so scan_in drives no timed path and
+# scan_out only follows the last flop of its chain. Both get a zero budget against clk_fast
+# to keep the ports constrained; their real budgets are in the shift constraints.
+set_input_delay {*}$fast -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$fast -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$fast -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$fast -min 0 [get_ports {scan_out[*]}]
+
 # REGISTER PORT
 set cfg [at_mean_arrival clk_cfg]
 set_input_delay {*}$cfg -max 5000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]

@@ -530,9 +530,15 @@ Floorplan
 
 The outline follows from 52% utilization (cells, taps and macros over the core)
 at 1.6:1, width to height. The macros take 5,658 µm² (five 256x64 at 702.2, four
-128x64 at 361.2, two 256x32 at 351.1). With about 8,000 µm² of cells after
-repair the core is about 13,660 / 0.52 = 26,270 µm², or 205 × 128 µm. The
-outline is fixed at RTL freeze from the frozen cell area.
+128x64 at 361.2, two 256x32 at 351.1). The first estimate of about 8,000 µm² of
+cells gave a core of about 205 × 128 µm.
+
+The outline was fixed at RTL freeze from the placed design of the frozen RTL,
+which holds 12,676 µm² of cells, taps and macros. 52% of the core gives
+24,377 µm², and 1.6:1 a height of 123.4 µm. The core is 57 rows high
+(123.12 µm) and 1.6 times that wide on the site grid (196.992 µm), so the
+utilization target is 52.3% of 24,254 µm². With a 2.16 µm margin the die is
+201.312 × 127.44 µm, 25,655 µm².
 
 - West third: the four capture SRAMs in two columns, pins east (MY). The
   reference pair is the west column and the observation pair the east one, each

@@ -30,11 +30,14 @@ set db [ord::get_db]
 set scan_growth [expr {$flops * ([master_area $db SDFHx1_ASAP7_75t_L] - [master_area $db DFFHQNx1_ASAP7_75t_L])}]
 set tap_share 0.015
 set needed [expr {($cell_area + $scan_growth) * (1 + $tap_share) + $macro_area}]
-set core_area [expr {$needed / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $grid_y]
-set core_width [snap [expr {$core_area / $core_height}] $grid_x]
-puts [format "cells %.1f um2, scan growth %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $scan_growth $macro_area $core_width $core_height]
+puts [format "cells %.1f um2, scan growth %.1f um2, macros %.1f um2, %.1f um2 needed at %.0f%%" \
+  $cell_area $scan_growth $macro_area $needed [expr {100 * $utilization / 1.0}]]
+
+# The outline is fixed at RTL freeze, so the estimate above is printed only
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+puts [format "core %.3f x %.3f um, %.1f%% of it needed" $core_width $core_height \
+  [expr {100.0 * $needed / ($core_width * $core_height)}]]
 
 set x0 $margin
 set y0 $margin

@@ -10,6 +10,13 @@ set channel 14.0         ;# between macro pins that face each other
 set back_gap 6.0         ;# between macro backs
 set fifo_gap 20.0
 
+# Outline fixed at RTL freeze. The placed design of the frozen RTL holds 12,676 um2 of
+# cells, taps and macros; 52% of the core gives 24,377 um2, and at 1.6:1 a height of
+# 123.4 um. The height is taken as 57 rows (123.12 um) and the width as 1.6 times that on
+# the site grid, so the utilization target comes out at 52.3%.
+set frozen_core_height 123.12
+set frozen_core_width 196.992
+
 # Macro roles: pattern on the instance name, master and orientation
 set macro_plan {
   ref0      {*ref*0*      fakeram_256x64  MY}

@@ -27,14 +27,15 @@ signoff_step() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PARTIAL"
 }
 
-# MODEL AND UNIT TESTS
+# MODEL, UNIT TESTS AND THE FOUR-STATE RESET RUN
 step model /usr/bin/python3 model/test_model.py
 for unit in tests/unit/*/run.sh; do
   step "unit_$(basename "$(dirname "$unit")")" bash "$unit"
 done
+step four_state bash scripts/four_state.sh
 
 # SIGN-OFF OF THE SOURCES, BESIDE THE FLOW
-signoff_step signoff/orxeq.toml --only lock,design,bench,mutants --out build/signoff_ci \
+signoff_step signoff/orxeq.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci \
   > "$logs/signoff_sources.log" 2>&1 &
 sources_pid=$!
 
@@ -46,10 +47,10 @@ step floorplan env CHECK_ODB=build/orxeq/4_place.odb \
 
 if wait $sources_pid; then
   passed=$((passed + 1))
-  echo "PASS  signoff lock, design, bench, mutants"
+  echo "PASS  signoff lock, design, bench, coverage, mutants"
 else
   failed=$((failed + 1))
-  echo "FAIL  signoff lock, design, bench, mutants, last lines of $logs/signoff_sources.log:"
+  echo "FAIL  signoff lock, design, bench, coverage, mutants, last lines of $logs/signoff_sources.log:"
   tail -n 30 "$logs/signoff_sources.log"
 fi
 

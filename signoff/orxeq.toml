@@ -2,9 +2,12 @@ include = "signoff/orxeq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/orxeq/1_synth.v"
-odb = "build/orxeq/6_final.odb"
+odb = "build/orxeq/$stage.odb"
 gds = "build/orxeq/6_final.gds"
 
 [[macro]]
@@ -32,3 +35,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register of the interface has writable bits 31:30, so synthesis removes their holding flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fast_n"]
+to = ["u_clkrst.u_sync_rst_fast.stage"]
+modes = ["func"]
+reason = "asserted asynchronously at the port and released through a three-stage synchronizer on clk_fast"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clkrst.u_sync_rst_cfg.stage"]
+modes = ["func"]
+reason = "asserted asynchronously at the port and released through a three-stage synchronizer on clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_crossing.cfg_state[0]", "u_regs.u_crossing.fast_state[1]", "u_regs.irq_fast", "u_clkrst.u_sync_rst_cfg.stage[2]"]
+reason = "request and acknowledge levels of the four-phase register handshake, the interrupt level, and the clk_cfg release that lets the fast side take requests; each a single level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_crossing.hold_we", "u_regs.u_crossing.hold_addr", "u_regs.u_crossing.hold_wdata"]
+reason = "clk_cfg holding registers, stable from before the request rises until the acknowledge has returned; the fast side loads them only when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_crossing.hold_rdata"]
+reason = "fast-side read data, loaded before the acknowledge rises and stable until the request falls; the clk_cfg side loads it only when its synchronized acknowledge rises"

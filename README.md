@@ -17,6 +17,10 @@ the northeast corner.
 
 ## Status
 
+The RTL is frozen at commit eafb68d. From there an RTL change needs a reason
+from a report, a review or a failing test, and the outline is fixed: core
+196.992 × 123.12 µm, die 201.312 × 127.44 µm (25,655 µm²).
+
 The design is not signed off. The RTL, the testbench, the reference model, the
 constraints of both modes and the flow through placement are in place, and
 `signoff run --only lock,design,bench,coverage,mutants` passes. Clock trees,
