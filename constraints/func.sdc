@@ -63,12 +63,19 @@ set_output_delay {*}$fast -min 0 [get_ports {eq_tdata[*] eq_tvalid eq_tlast}]
 
 # SCAN PORTS
 # In func the scan_en case value disables every SI pin, so scan_in drives no timed path and
-# scan_out only follows the last flop of its chain. Both get a zero budget against clk_fast
-# to keep the ports constrained; their real budgets are in the shift constraints.
-set_input_delay {*}$fast -max 0 [get_ports {scan_in[*]}]
+# scan_out only follows the last flop of its chain. Both get a nominal 100 ps budget
+# against the chain's clock to keep the ports constrained; their real budgets are in the
+# shift constraints. The stitching orders the chains by domain, so the clk_cfg chain is the last.
+set_input_delay {*}$fast -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$fast -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$fast -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$fast -min 0 [get_ports {scan_out[*]}]
+set fast_chain_names {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend fast_chain_names "scan_out\[$chain\]"
+}
+set fast_chain_outputs [get_ports $fast_chain_names]
+set cfg_chain_output [get_ports {scan_out[15]}]
+set_output_delay {*}$fast -max 100 $fast_chain_outputs
+set_output_delay {*}$fast -min 0 $fast_chain_outputs
 
 # REGISTER PORT
 set cfg [at_mean_arrival clk_cfg]
@@ -76,6 +83,8 @@ set_input_delay {*}$cfg -max 5000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wda
 set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$cfg -max 5000 [get_ports {cfg_ack cfg_rdata[*] cfg_irq}]
 set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata[*] cfg_irq}]
+set_output_delay {*}$cfg -max 100 $cfg_chain_output
+set_output_delay {*}$cfg -min 0 $cfg_chain_output
 
 # clk_cfg is asynchronous to the fast clocks. Requests and acknowledges pass two-stage
 # synchronizers, and the holding registers are sampled only after the handshake has passed

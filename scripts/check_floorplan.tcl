@@ -125,14 +125,28 @@ foreach problem [pin_problems $block] { fail $problem }
 foreach problem [macro_problems $block] { fail $problem }
 
 # SCAN CHAINS
+# A chain head is a scan_in port whose net reaches an SI pin, through the buffers that
+# repair may have put on the port
+proc reaches_scan_input {net depth} {
+  if {$net eq "NULL" || $depth > 4} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [reaches_scan_input [$output getNet] [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set heads 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { incr heads; break }
-  }
+  if {[reaches_scan_input [$bterm getNet] 0]} { incr heads }
 }
 if {$heads == 0} {
   puts "scan chains are not stitched yet"

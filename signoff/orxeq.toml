@@ -69,3 +69,10 @@ reason = "clk_cfg holding registers, stable from before the request rises until 
 scheme = "qualified"
 from = ["u_regs.u_crossing.hold_rdata"]
 reason = "fast-side read data, loaded before the acknowledge rises and stable until the request falls; the clk_cfg side loads it only when its synchronized acknowledge rises"
+
+# The scan ports carry no function in func; the constraints give them a nominal budget there
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
