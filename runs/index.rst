@@ -49,3 +49,13 @@ routing stages.
      - not run
      - 6,898.6
      - :doc:`place`
+   * - place-4
+     - commit eafb68d (frozen), fixed outline
+     - scan stitching
+     - -5.6 (clk_div2)
+     - -8.6
+     - not run
+     - not run
+     - not run
+     - 6,882.2
+     - :doc:`place`

@@ -52,22 +52,45 @@ slightly::
      - place-1
      - place-2
      - place-3
+     - place-4
    * - clk_fast WNS (ps)
      - 3.0
      - -0.6
      - -4.3
+     - 0.7
    * - clk_div2 WNS (ps)
      - -10.0
      - -5.8
      - 5.3
+     - -5.6
    * - clk_div4 WNS (ps)
      - -156.5
      - 106.1
      - 172.9
+     - 323.8
    * - Cells (taps aside)
      - 47,267
      - 46,023
      - 45,925
+     - 45,858
+
+place-4
+-------
+
+The frozen RTL (four-state fixes) on the outline fixed at freeze, 196.992 ×
+123.12 µm of core::
+
+    standard cells (taps aside)  45858
+    standard cell area           6882.2 um2
+
+    clock        WNS (ps)     TNS (ps)    failing
+    clk_fast          0.7          0.0          0
+    clk_div2         -5.6         -8.6          2
+    clk_div4        323.8          0.0          0
+    clk_cfg         739.7          0.0          0
+
+The floorplan check reads 52.2% utilization after scan stitching, with 16
+chains.
 
 Every clock is within 5% of its period (44 ps for clk_fast) before the tree, so
 the clock tree stage goes ahead on this database. Not checked yet: hold, the

@@ -22,28 +22,31 @@ from a report, a review or a failing test, and the outline is fixed: core
 196.992 × 123.12 µm, die 201.312 × 127.44 µm (25,655 µm²).
 
 The design is not signed off. The RTL, the testbench, the reference model, the
-constraints of both modes and the flow through placement are in place, and
-`signoff run --only lock,design,bench,coverage,mutants` passes. Clock trees,
-routing, GDS and the whole sign-off run are open. The figures below come from
-commit 6d5d3ef unless a row says otherwise.
+constraints of both modes and the flow through scan stitching are in place.
+`signoff run --only lock,design,bench,coverage,mutants` passes, and on the
+stitched database `crossings`, `structure`, `size` and the early checks
+(`sdc`, `constrained`, `exceptions`, taps) pass. Clock trees (hold), routing,
+GDS and the whole sign-off run are open. Placement figures come from run place-4 of the frozen RTL (commit
+eafb68d, flow of commit 0d88a45), the bench and coverage figures from commit
+8eda4e9.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Estimate, trigger to loaded taps | at most 20,000 clk_div4 cycles | 18,847 | bench workload run |
 | Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | bench workload run |
-| clk_fast setup WNS at SS | 0 ps | -4.3 ps, placed, ideal clocks | `make place` |
-| clk_div2 setup WNS at SS | 0 ps | +5.3 ps, placed, ideal clocks | `make place` |
-| clk_div4 setup WNS at SS | 0 ps | +172.9 ps, placed, ideal clocks | `make place` |
-| clk_cfg setup WNS at SS | 0 ps | +732.6 ps, placed, ideal clocks | `make place` |
+| clk_fast setup WNS at SS | 0 ps | +0.7 ps, placed, ideal clocks | `make place` |
+| clk_div2 setup WNS at SS | 0 ps | -5.6 ps, placed, ideal clocks | `make place` |
+| clk_div4 setup WNS at SS | 0 ps | +323.8 ps, placed, ideal clocks | `make place` |
+| clk_cfg setup WNS at SS | 0 ps | +739.7 ps, placed, ideal clocks | `make place` |
 | Hold at FF | 0 ps | open, needs clock trees | |
 | Insertion delay | 350 ps clk_fast, 420 ps divided | open, needs clock trees | |
 | Skew within and across domains | 80 ps | open, needs clock trees | |
-| SLVT share | at most 28% of cells | 10.3% | synthesis (`make synth`) |
-| Utilization | 52% | 51.7% | `make place` |
-| Outline | 1.6:1 | 199.15 × 123.12 µm core (1.62:1) | `make floorplan` |
+| SLVT share | at most 28% of cells | 5.5% after scan stitching | `make check-vt` |
+| Utilization | 52% | 52.2% after scan stitching | `make check-floorplan` |
+| Outline | 1.6:1 | 196.992 × 123.12 µm core (1.600:1) | `make floorplan` |
 | Signal layers | M1 to M7 | open, not routed | |
 | IR drop | at most 3% per rail | open, not routed | |
-| Cells | about 50,000 placed | 47,649 synthesized, 45,925 placed (taps aside) | `make synth`, `make place` |
+| Cells | about 50,000 placed | 47,633 synthesized, 45,858 placed (taps aside) | `make synth`, `make place` |
 | Line and branch coverage | 90% | 99.0% lines, 97.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 100%, 85% | `signoff run --only mutants` |
 
