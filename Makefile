@@ -11,6 +11,18 @@ YOSYS = TMPDIR=/tmp yosys
 STAGE_ENV = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow OUT_DIR=$(BUILD) RTL_FILES=$(RTL_FILES) \
 	SDC_FILE=$(SDC) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)
 
+# A stage is redone when the content of its inputs changes, not their dates. Each stage
+# depends on a stamp with its inputs' checksums, which is rewritten only when they differ.
+STAMPS = $(BUILD)/stamps
+define inputs_of
+$(STAMPS)/$(1): FORCE | $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
 # Runs a stage with its log and its run time in $(BUILD)/logs
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -29,21 +41,25 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 ci-flow: $(BUILD)/4_place.odb
 
-$(BUILD)/1_synth.v: flow/synth.tcl flow/platform.tcl $(RTL_FILES) $(RTL)
+$(eval $(call inputs_of,1_synth,flow/synth.tcl flow/platform.tcl $(RTL_FILES) $(RTL)))
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth
 	$(call stage,$(YOSYS) -c flow/synth.tcl,1_synth)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan_plan.tcl flow/platform.tcl
+$(eval $(call inputs_of,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan_plan.tcl flow/platform.tcl))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call stage,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+$(eval $(call inputs_of,3_pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl))
+$(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn
 	$(call stage,$(OPENROAD) flow/pdn.tcl,3_pdn)
 
 PLACE_INPUTS = $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_replace.tcl flow/timing.tcl $(SDC)
 
-$(BUILD)/4_place.odb: $(PLACE_INPUTS)
+$(eval $(call inputs_of,4_place,$(PLACE_INPUTS)))
+$(BUILD)/4_place.odb: $(STAMPS)/4_place
 	$(call stage,$(OPENROAD) flow/place.tcl,4_place)
 
-$(BUILD)/4_place_global.odb: $(PLACE_INPUTS)
+$(BUILD)/4_place_global.odb: $(STAMPS)/4_place
 	$(call stage,STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl,4_place_global)
 
 FLOORPLAN_ODB ?= $(BUILD)/4_place.odb
@@ -81,8 +97,20 @@ picture: $(PICTURE_ODB) scripts/layout_picture.tcl
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 	convert $(BUILD)/reports/layout.png -colors 32 doc/images/orxeq_layout.png
 
-$(BUILD)/5_2_cts.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $(SDC)
-	$(call stage,$(OPENROAD) flow/cts.tcl,5_2_cts)
+# Tree and setup at SS, hold at FF, then setup again at SS, each with one corner loaded
+CTS_INPUTS = flow/cts.tcl flow/corners.tcl flow/repair.tcl flow/slack.tcl $(SDC)
+
+$(BUILD)/5_2_cts_setup.odb: $(BUILD)/5_1_scan.odb $(CTS_INPUTS)
+	$(call stage,FLOW_CORNERS=slow $(OPENROAD) flow/cts.tcl,5_2_cts_setup)
+
+$(BUILD)/5_2_cts_hold.odb: $(BUILD)/5_2_cts_setup.odb $(CTS_INPUTS)
+	$(call stage,FLOW_CORNERS=fast REPAIR_KIND=hold REPAIR_IN=5_2_cts_setup REPAIR_OUT=5_2_cts_hold \
+	  $(OPENROAD) flow/repair.tcl,5_2_cts_hold)
+
+$(BUILD)/5_2_cts.odb: $(BUILD)/5_2_cts_hold.odb $(CTS_INPUTS)
+	$(call stage,FLOW_CORNERS=slow REPAIR_KIND=setup REPAIR_IN=5_2_cts_hold REPAIR_OUT=5_2_cts \
+	  $(OPENROAD) flow/repair.tcl,5_2_cts)
+	$(call stage,FLOW_CORNERS=fast SLACK_STAGE=5_2_cts $(OPENROAD) flow/slack.tcl,5_2_cts_fast)
 
 # Clock arrivals and slews of a stage at one corner
 clock-report-%: $(BUILD)/%.odb
@@ -153,7 +181,7 @@ checks:
 	echo "checks passed"
 
 $(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $(SDC)
-	$(call stage,STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)
+	$(call stage,FLOW_CORNERS=slow STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)
 
 # SIGN-OFF
 # The whole run: every stage to GDS, the sign-off command on the final database, and the
