@@ -121,6 +121,18 @@ Coverage and mutants
   the two states named, the tail count reaches 3 only in the stop state, where
   the mutant reloads the same state.
 
+Netlist checks
+--------------
+
+On the scan-stitched database of the frozen RTL (``signoff run -D
+stage=snap_scan``, a copy of ``5_1_scan.odb``) the sign-off command's
+``gatesim`` passes every run on the synthesized and the stitched netlist from
+three random starts and from all ones, ``equiv`` proves the stitched netlist
+equal to the synthesized one, and ``crossings``, ``structure`` and ``size``
+pass. The comparison with the RTL holds ``test_mode`` at 0, since the clock
+gates that synthesis infers take it on their test enable and the RTL's
+register enables do not.
+
 Project checks
 --------------
 

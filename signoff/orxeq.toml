@@ -31,10 +31,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional flops and the chains are stitched after placement"
+reason = "scan flops replace the functional flops and the chains are stitched after placement; the clock gates that synthesis infers take test_mode on their test enable, which the RTL's register enables lack, so the comparison holds test_mode at its functional value"
 
 [[allow]]
 what = "unread_input"
@@ -76,3 +76,7 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+[[retimed]]
+registers = ["spec_rd_addr*", "u_spectral.welch_i*", "u_spectral.welch_d_half", "u_spectral.write_addr*", "u_spectral.xspec_a*", "u_spectral.xspec_b_addr*", "u_spectral.ref_addr*", "u_spectral.p2_cross", "u_spectral.p3_cross", "u_spectral.p4_cross", "u_spectral.u_xspec.we", "u_fir.g_lane*.u_lane.product_carry*", "u_solver.u_fma.gap_signed*"]
+reason = "synthesis merges these registers with others of the same next state (address and pipeline copies), and the surviving flops keep no name of the RTL"
