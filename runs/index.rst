@@ -59,3 +59,13 @@ routing stages.
      - not run
      - 6,882.2
      - :doc:`place`
+   * - route-1
+     - commit eafb68d (frozen)
+     - global route, detailed route running
+     - +2.0 (clk_fast, SS)
+     - 0
+     - +12.0 (clk_div2, FF)
+     - 0
+     - 4 after 9 router iterations
+     - 13,276 (design area)
+     - :doc:`route`
