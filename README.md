@@ -22,31 +22,34 @@ from a report, a review or a failing test, and the outline is fixed: core
 196.992 × 123.12 µm, die 201.312 × 127.44 µm (25,655 µm²).
 
 The design is not signed off. The RTL, the testbench, the reference model, the
-constraints of both modes and the flow through scan stitching are in place.
-`signoff run --only lock,design,bench,coverage,mutants` passes, and on the
-stitched database `crossings`, `structure`, `size` and the early checks
-(`sdc`, `constrained`, `exceptions`, taps) pass. Clock trees (hold), routing,
-GDS and the whole sign-off run are open. Placement figures come from run place-4 of the frozen RTL (commit
-eafb68d, flow of commit 0d88a45), the bench and coverage figures from commit
-8eda4e9.
+constraints of both modes and the flow through the clock tree and global
+routing are in place. `signoff run --only lock,design,bench,coverage,mutants`
+passes. On the scan-stitched database `gatesim`, `equiv`, `crossings`,
+`structure`, `size` and the early checks (`sdc`, `constrained`, `exceptions`,
+taps) pass, and `rtl` fails on registers that synthesis merged and left
+unnamed (see `signoff/pending`). Detailed routing, the GDS, the hand-off views
+and the whole sign-off run are open.
+
+Figures come from the frozen RTL with the flow of commit 6329635 (runs
+place-4 and route-1 in `runs/`), the bench, coverage and mutant figures from
+the same commit. Timing before sign-off is OpenROAD's, with parasitics
+estimated from placement or global routing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Estimate, trigger to loaded taps | at most 20,000 clk_div4 cycles | 18,847 | bench workload run |
 | Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | bench workload run |
-| clk_fast setup WNS at SS | 0 ps | +0.7 ps, placed, ideal clocks | `make place` |
-| clk_div2 setup WNS at SS | 0 ps | -5.6 ps, placed, ideal clocks | `make place` |
-| clk_div4 setup WNS at SS | 0 ps | +323.8 ps, placed, ideal clocks | `make place` |
-| clk_cfg setup WNS at SS | 0 ps | +739.7 ps, placed, ideal clocks | `make place` |
-| Hold at FF | 0 ps | open, needs clock trees | |
-| Insertion delay | 350 ps clk_fast, 420 ps divided | open, needs clock trees | |
-| Skew within and across domains | 80 ps | open, needs clock trees | |
+| Setup WNS at SS, 5% OCV | 0 ps | +2.0 ps clk_fast, +2.9 ps clk_div2, over +50 ps clk_div4 and clk_cfg | route-1, after global route |
+| Hold WNS at FF | 0 ps | +12.0 ps worst (clk_div2), with a 15 ps repair margin | route-1, after global route |
+| Insertion delay at SS | 350 ps clk_fast, 420 ps divided | 286.5 / 283.3 / 294.7 ps | route-1, clock tree |
+| Skew within and across domains at SS | 80 ps | 50.6 within, 58.8 across | route-1, clock tree |
+| Clock-pin slew at TT | 60 ps | 45.6 ps | route-1, clock tree |
 | SLVT share | at most 28% of cells | 5.5% after scan stitching | `make check-vt` |
-| Utilization | 52% | 52.2% after scan stitching | `make check-floorplan` |
+| Utilization | 52% at freeze | 52.2% after scan stitching, 55% after the tree and repair | `make check-floorplan`, route-1 |
 | Outline | 1.6:1 | 196.992 × 123.12 µm core (1.600:1) | `make floorplan` |
-| Signal layers | M1 to M7 | open, not routed | |
-| IR drop | at most 3% per rail | open, not routed | |
-| Cells | about 50,000 placed | 47,633 synthesized, 45,858 placed (taps aside) | `make synth`, `make place` |
+| Signal layers | M1 to M7 | M2 to M7 in global routing, no overflow | route-1 |
+| IR drop | at most 3% per rail | open, needs the routed database | |
+| Cells | about 50,000 placed | 47,633 synthesized, 45,858 placed (taps aside) | `make synth`, place-4 |
 | Line and branch coverage | 90% | 99.0% lines, 97.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 100%, 85% | `signoff run --only mutants` |
 
@@ -63,8 +66,10 @@ eafb68d, flow of commit 0d88a45), the bench and coverage figures from commit
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on it and the floorplan check |
-| `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each saving its database in `build/orxeq/` |
+| `make ci` | the test command: model and unit tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database in `build/orxeq/` |
+| `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
+| `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew, Vt share, floorplan |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make bench` | the testbench through `signoff run --only bench` |
 | `make picture` | the layout picture in `doc/images/` |
