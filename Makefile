@@ -124,14 +124,26 @@ check-scan: $(CHECK_SCAN_ODB)
 	CHECK_ODB=$(CHECK_SCAN_ODB) CHAIN_LIST=$(BUILD)/reports/scan_chains.txt \
 	  openroad -threads 1 -no_splash -exit flow/check_scan.tcl
 
-$(BUILD)/6_1_groute.odb: $(BUILD)/5_2_cts.odb flow/groute.tcl flow/corners.tcl $(SDC)
-	$(call stage,$(OPENROAD) flow/groute.tcl,6_1_groute)
+$(BUILD)/6_1_groute.odb: $(BUILD)/5_2_cts.odb flow/groute.tcl flow/corners.tcl flow/slack.tcl $(SDC)
+	$(call stage,FLOW_CORNERS=slow $(OPENROAD) flow/groute.tcl,6_1_groute)
+	$(call stage,FLOW_CORNERS=fast SLACK_STAGE=6_1_groute $(OPENROAD) flow/slack.tcl,6_1_groute_fast)
 
 $(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 	$(call stage,THREADS=$(THREADS) $(OPENROAD) flow/route.tcl,6_2_route)
 
-$(BUILD)/6_final.odb: $(BUILD)/6_2_route.odb flow/final.tcl flow/corners.tcl $(SDC)
-	$(call stage,$(OPENROAD) flow/final.tcl,6_final)
+# A hold ECO on the routed database, run only where routing has left hold misses
+ECO_HOLD_MARGIN ?= 10
+.PHONY: eco
+eco: $(BUILD)/6_3_eco.odb
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_route.odb flow/eco.tcl flow/corners.tcl $(SDC)
+	$(call stage,FLOW_CORNERS=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) THREADS=$(THREADS) \
+	  $(OPENROAD) flow/eco.tcl,6_3_eco)
+
+# The final views come from the routed database, or from the ECO's with ROUTED=6_3_eco
+ROUTED ?= 6_2_route
+$(BUILD)/6_final.odb: $(BUILD)/$(ROUTED).odb flow/final.tcl flow/corners.tcl flow/slack.tcl $(SDC)
+	$(call stage,FLOW_CORNERS=slow ROUTED=$(ROUTED) $(OPENROAD) flow/final.tcl,6_final)
+	$(call stage,FLOW_CORNERS=fast SLACK_STAGE=6_final $(OPENROAD) flow/slack.tcl,6_final_fast)
 
 # The LEF paths of the KLayout technology count from the DEF's folder
 LEF_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

@@ -1,8 +1,16 @@
 # LIBRARIES AND PARASITICS
-# The macros have only a typical view, and it serves at both corners
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
-foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+# The macros have only a typical view, and it serves at every corner. A session that judges
+# hold or balances the divided clocks loads one corner (FLOW_CORNERS), because with several
+# loaded the generated clocks take the slow latency up to their dividers at the fast corner too.
+if {![info exists ::flow_corners]} {
+  set ::flow_corners {slow fast}
+  if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} { set ::flow_corners $::env(FLOW_CORNERS) }
+}
+set corner_libs_of [dict create slow $slow_libs fast $fast_libs typical $typical_libs]
+define_corners {*}$::flow_corners
+foreach corner $::flow_corners {
+  foreach lib [concat [dict get $corner_libs_of $corner] $macro_libs] { read_liberty -corner $corner $lib }
+}
 source $platform/setRC.tcl
 # The platform's clock wire is an average over the stack; the tree is routed on M4 and up
 set_wire_rc -clock -layer M5
@@ -51,7 +59,7 @@ proc slack_table {file} {
   set table [open $file w]
   puts $table [format "%-8s %-10s %10s %12s %8s %10s %12s %8s" corner clock \
     "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
-  foreach corner {slow fast} {
+  foreach corner $::flow_corners {
     foreach clock [all_clocks] {
       set name [get_name $clock]
       set row [list $corner $name]

@@ -125,56 +125,205 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# DOMAIN BALANCE
-# The divided trees and the clk_fast tree are brought level at the slow corner by buffers
-# ahead of whichever is early. Each pass adds one and measures again.
-proc domain_means {} {
-  set sums {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    set total 0.0
-    dict for {pin corners} $pins { set total [expr {$total + [dict get $corners slow]}] }
-    dict set sums $clock [expr {$total / [dict size $pins] * 1e12}]
+# Register sinks below an instance's clock output, through the tree's buffers
+proc sinks_below {net} {
+  set sinks {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend next $output }
+        } elseif {[string match ICG* $master]} {
+          set output [[$inst findITerm GCLK] getNet]
+          if {$output ne "NULL"} { lappend next $output }
+        } else {
+          # The database escapes the brackets that the timer's names leave bare
+          lappend sinks [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    set front $next
   }
-  return $sums
+  return $sinks
 }
 
-proc insert_ahead {loads name} {
+# {pin name {clock ps}} at the slow corner
+proc pin_arrivals {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set found [get_full_name $pin] [list $clock [expr {[lindex [dict values $corners] 0] * 1e12}]]
+    }
+  }
+  return $found
+}
+
+proc mean {values} { expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])} }
+
+set balance_count 0
+proc insert_ahead {loads} {
+  global balance_count
   set block [ord::get_db_block]
+  set name clkbuf_balance_[incr balance_count]
   set source [[lindex $loads 0] getNet]
   lassign [[[lindex $loads 0] getInst] getLocation] x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
   foreach pin $loads { $pin disconnect; $pin connect $net }
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x [expr {$y + 2160}]
   $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
-set divider_pins [lmap name {u_clkrst.u_gate_div2.u_icg u_clkrst.u_gate_div4.u_icg} {[$block findInst $name] findITerm CLK}]
-for {set pass 0} {$pass < 8} {incr pass} {
-  set means [domain_means]
-  set divided [expr {([dict get $means clk_div2] + [dict get $means clk_div4]) / 2}]
-  set gap [expr {$divided - [dict get $means clk_fast]}]
-  puts [format "domain balance %d: clk_fast %.1f ps, clk_div2 %.1f ps, clk_div4 %.1f ps" $pass \
-    [dict get $means clk_fast] [dict get $means clk_div2] [dict get $means clk_div4]]
-  if {abs($gap) < 15} break
-  if {$gap > 0} {
-    insert_ahead [list [$root_buffer findITerm A]] clkbuf_balance_fast_$pass
-  } else {
-    insert_ahead $divider_pins clkbuf_balance_divided_$pass
+# GATED BRANCHES
+# The tree builder levels the gated branches only coarsely against the free ones. A branch
+# whose registers arrive early against its domain is delayed by buffers ahead of its gate.
+set dividers {u_clkrst.u_gate_div2.u_icg u_clkrst.u_gate_div4.u_icg}
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $dividers} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  dict set gates [$inst getName] [sinks_below $output]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set arrivals [pin_arrivals]
+  set domain_times {}
+  dict for {pin entry} $arrivals { dict lappend domain_times {*}$entry }
+  set inserted 0
+  dict for {gate sinks} $gates {
+    set times {}
+    set clock ""
+    foreach pin $sinks {
+      if {![dict exists $arrivals $pin]} continue
+      lassign [dict get $arrivals $pin] clock time
+      lappend times $time
+    }
+    if {![llength $times]} continue
+    set gap [expr {[mean [dict get $domain_times $clock]] - [mean $times]}]
+    if {$gap < 10} continue
+    insert_ahead [list [[$block findInst $gate] findITerm CLK]]
+    incr inserted
+  }
+  puts "gated branches $pass: $inserted buffers"
+  if {!$inserted} break
+  estimate_parasitics -placement
+}
+
+# DOMAIN BALANCE
+# The three trees are brought level by buffers ahead of whichever starts late: the root
+# buffer for clk_fast, the divider gate for a divided clock. Only delay can be added, so
+# every tree is moved towards the latest centre, and only by more than half a buffer.
+proc domain_ranges {} {
+  set times {}
+  dict for {pin entry} [pin_arrivals] { dict lappend times {*}$entry }
+  set ranges {}
+  dict for {clock values} $times {
+    dict set ranges $clock [list [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $ranges
+}
+
+# clk_fast feeds the macro tree of its gates and the register tree side by side, so every
+# load of the port but the dividers is moved together.
+set divider_pins {}
+foreach name $dividers { lappend divider_pins [[$block findInst $name] findITerm CLK] }
+set fast_loads {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isOutputSignal] && $iterm ni $divider_pins} { lappend fast_loads $iterm }
+}
+set tree_inputs [dict create clk_fast $fast_loads clk_div2 [lindex $divider_pins 0] clk_div4 [lindex $divider_pins 1]]
+for {set pass 0} {$pass < 10} {incr pass} {
+  set ranges [domain_ranges]
+  set line "domain balance $pass:"
+  dict for {clock range} $ranges { append line [format " %s %.1f/%.1f/%.1f" $clock {*}$range] }
+  puts $line
+  set centres {}
+  dict for {clock input} $tree_inputs {
+    lassign [dict get $ranges $clock] low average high
+    dict set centres $clock [expr {($low + $high) / 2}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $centres]]
+  set inserted 0
+  dict for {clock input} $tree_inputs {
+    if {$latest - [dict get $centres $clock] < 12} continue
+    set buffer [insert_ahead $input]
+    dict set tree_inputs $clock [list [$buffer findITerm A]]
+    incr inserted
+  }
+  if {!$inserted} break
+  estimate_parasitics -placement
+}
+
+# CLOCK PIN SLEW
+# A leaf with a far sink breaks the slew limit. Its far half moves to a sibling buffer, fed
+# by the leaf's own input, so that its arrival stays level with the rest.
+set slew_limit 56
+set split_count 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $slew_limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  puts "clock pin slew $pass: [dict size $nets] nets above $slew_limit ps: [lrange [dict keys $nets] 0 9]"
+  if {![dict size $nets]} break
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} {
+      puts "clock pin slew: $name is driven by $master and is left"
+      continue
+    }
+    lassign [lrange [[$driver findITerm Y] getAvgXY] 1 2] driver_x driver_y
+    set ranked {}
+    foreach iterm $loads {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend ranked [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set ranked [lsort -real -index 1 -decreasing $ranked]
+    set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+    if {![llength $far]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far { incr sum_x [lindex $entry 2]; incr sum_y [lindex $entry 3] }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_[incr split_count]]
+    set output [odb::dbNet_create $block clknet_split_$split_count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach entry $far { set pin [lindex $entry 0]; $pin disconnect; $pin connect $output }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
   }
   estimate_parasitics -placement
 }
+
 global_connect
 estimate_parasitics -placement
+set ranges [domain_ranges]
+dict for {clock range} $ranges { puts [format "tree: %s %.1f/%.1f/%.1f ps" $clock {*}$range] }
 # The balanced tree is kept, so that repair can be tried again from it
 write_db $out/5_2_cts_tree.odb
 if {[info exists ::env(STOP_AFTER_TREE)] && $::env(STOP_AFTER_TREE)} exit
 
-# TIMING REPAIR
+# SETUP REPAIR
 repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 15
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -185,8 +334,6 @@ set placement [sta::redirect_string_end]
 if {[regexp {violation|ERROR} $placement]} { puts $placement; error "illegal placement" }
 estimate_parasitics -placement
 
-# REPORTS
-report_clock_skew > $reports/cts_skew.txt
-slack_table $reports/cts_slack.txt
+slack_table $reports/cts_setup_slack_slow.txt
 report_design_area
-write_db $out/5_2_cts.odb
+write_db $out/5_2_cts_setup.odb

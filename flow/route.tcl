@@ -5,19 +5,24 @@ set reports $out/reports
 read_db $out/6_1_groute.odb
 set block [ord::get_db_block]
 
-# DETAILED ROUTE
-set_thread_count $::env(THREADS)
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $reports/route_drc.rpt -verbose 1
-
 # FILL
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill goes in ahead of the router, so that its wires keep their spacing to the decap cells
+# Each threshold flavor has its own implant layer, so each needs fill of its own flavor
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavor }
+}
+filler_placement $fill_cells
 global_connect
 sta::redirect_string_begin
 check_placement -verbose
 set placement [sta::redirect_string_end]
 if {[regexp {violation|ERROR} $placement]} { puts $placement; error "illegal placement after fill" }
+
+# DETAILED ROUTE
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 write_db $out/6_2_route.odb
 
