@@ -30,7 +30,7 @@ taps) pass, and `rtl` fails on registers that synthesis merged and left
 unnamed (see `signoff/pending`). Detailed routing, the GDS, the hand-off views
 and the whole sign-off run are open.
 
-Figures come from the frozen RTL with the flow of commit 6329635 (runs
+Figures come from the frozen RTL with the flow of commit 775284e (runs
 place-4 and route-1 in `runs/`), the bench, coverage and mutant figures from
 the same commit. Timing before sign-off is OpenROAD's, with parasitics
 estimated from placement or global routing.
