@@ -8,12 +8,12 @@ recursion in FP32, and filters the captured observation with those taps for the
 EVM and ACLR metrics block. It is one flat ASAP7 level of about 46,000 cells and
 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
-![Placed layout](doc/images/orxeq_layout.png)
+![Layout after global routing](doc/images/orxeq_layout.png)
 
-The picture shows the placed design (made by `make picture` from
-`build/orxeq/4_place.odb`): capture SRAMs in the west, spectral SRAMs along the
-north edge, the solver's workspace SRAMs on the east edge, and the keep-out in
-the northeast corner.
+The picture shows the cells and macros after the clock tree and global routing
+of run route-1 (made by `make picture PICTURE_ODB=build/orxeq/6_1_groute.odb`):
+capture SRAMs in the west, spectral SRAMs along the north edge, the solver's
+workspace SRAMs on the east edge, and the keep-out in the northeast corner.
 
 ## Status
 
