@@ -61,11 +61,11 @@ routing stages.
      - :doc:`place`
    * - route-1
      - commit eafb68d (frozen)
-     - global route, detailed route running
-     - +2.0 (clk_fast, SS)
+     - detailed route
+     - +2.0 (clk_fast, SS, global route)
      - 0
-     - +12.0 (clk_div2, FF)
+     - +12.0 (clk_div2, FF, global route)
      - 0
-     - 4 after 9 router iterations
+     - 4 (M4 spacing at stacked macro pins)
      - 13,276 (design area)
      - :doc:`route`

@@ -86,5 +86,22 @@ Signals on M2 to M7, clocks on M4 to M7. No overflow on any layer::
      - 40.8
      - 14.9
 
-Detailed routing started from this database. Its first iteration left 1,562
-markers and the ninth 4.
+Detailed route
+--------------
+
+Detailed routing (8 threads, fill placed first) took 3,485 s. Its first
+iteration left 1,562 markers and the ninth 4, and the remaining iterations up
+to the router's limit did not clear those 4::
+
+    violation type: Metal Spacing
+        srcs: inst:u_capture.u_cap_ref0.u_macro net:u_capture.u_cap_ref1.rdata\[0\]
+        bbox = (32.8560, 63.7440) - (32.8800, 63.7920) on Layer M4
+
+All four are the same case: the ``rd_out[0]`` pin wire of the upper macro of a
+stacked pair (ref, obs, FFT banks, workspace) runs 24 nm from the M4
+obstruction of the macro below it. The cause is the stacking gap of the
+floorplan, not congestion. The fix is a larger gap between stacked macros, or a
+pin-access blockage along that edge, in the next floorplan run. The routed
+database has 467,018 µm of signal wire and 556,814 vias, with no signal wire
+above M7. The final database, the GDS and a sign-off run on them have not been
+made yet.

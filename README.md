@@ -27,8 +27,10 @@ routing are in place. `signoff run --only lock,design,bench,coverage,mutants`
 passes. On the scan-stitched database `gatesim`, `equiv`, `crossings`,
 `structure`, `size` and the early checks (`sdc`, `constrained`, `exceptions`,
 taps) pass, and `rtl` fails on registers that synthesis merged and left
-unnamed (see `signoff/pending`). Detailed routing, the GDS, the hand-off views
-and the whole sign-off run are open.
+unnamed (see `signoff/pending`). Detailed routing completed with 4 M4 spacing
+markers, all at the pins of stacked macro pairs (run route-1), which need a
+floorplan change. The final database, GDS, hand-off views, IR drop and the
+whole sign-off run are open.
 
 Figures come from the frozen RTL with the flow of commit 775284e (runs
 place-4 and route-1 in `runs/`), the bench, coverage and mutant figures from
@@ -47,7 +49,8 @@ estimated from placement or global routing.
 | SLVT share | at most 28% of cells | 5.5% after scan stitching | `make check-vt` |
 | Utilization | 52% at freeze | 52.2% after scan stitching, 55% after the tree and repair | `make check-floorplan`, route-1 |
 | Outline | 1.6:1 | 196.992 × 123.12 µm core (1.600:1) | `make floorplan` |
-| Signal layers | M1 to M7 | M2 to M7 in global routing, no overflow | route-1 |
+| Signal layers | M1 to M7 | no signal wire above M7 after detailed routing | route-1 |
+| Router markers | none | 4, M4 spacing at stacked macro pins | route-1 |
 | IR drop | at most 3% per rail | open, needs the routed database | |
 | Cells | about 50,000 placed | 47,633 synthesized, 45,858 placed (taps aside) | `make synth`, place-4 |
 | Line and branch coverage | 90% | 99.0% lines, 97.9% branches | `signoff run --only coverage` |
