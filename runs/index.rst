@@ -64,7 +64,7 @@ routing stages.
      - detailed route
      - +2.0 (clk_fast, SS, global route)
      - 0
-     - +12.0 (clk_div2, FF, global route)
+     - -24.8 (clk_fast, FF, routed)
      - 0
      - 4 (M4 spacing at stacked macro pins)
      - 13,276 (design area)

@@ -103,5 +103,18 @@ obstruction of the macro below it. The cause is the stacking gap of the
 floorplan, not congestion. The fix is a larger gap between stacked macros, or a
 pin-access blockage along that edge, in the next floorplan run. The routed
 database has 467,018 µm of signal wire and 556,814 vias, with no signal wire
-above M7. The final database, the GDS and a sign-off run on them have not been
-made yet.
+above M7. The final stage wrote the database, netlist, SPEF and GDS (the macros
+as black boxes).
+
+Routed timing
+-------------
+
+With the flow's own extraction, setup holds at SS (clk_fast +8.3 ps, clk_div2
++35.9 ps) but hold misses: at FF clk_fast by 24.8 ps on 46 endpoints and
+clk_div2 by 2.2 ps on 2 (TNS -418 ps), at SS clk_div2 by 15.4 ps on 1. The
+routed clock wires put some clk_fast leaves about 28 ps later than the
+estimate, and the clock-pin spread at TT grew from 43 to 71 ps in clk_fast. The
+final database also has 28 slew violators (about 358 ps against 320). The hold
+ECO on the routed database (``flow/eco.tcl``, FF hold repair with about 10 ps of
+margin, then the final stage again) is written but has not run. Routed skew at
+SS and FF and the shift mode were not measured.

@@ -8,10 +8,10 @@ recursion in FP32, and filters the captured observation with those taps for the
 EVM and ACLR metrics block. It is one flat ASAP7 level of about 46,000 cells and
 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
-![Layout after global routing](doc/images/orxeq_layout.png)
+![Routed layout](doc/images/orxeq_layout.png)
 
-The picture shows the cells and macros after the clock tree and global routing
-of run route-1 (made by `make picture PICTURE_ODB=build/orxeq/6_1_groute.odb`):
+The picture shows the routed design of run route-1, with the M3 and M4 signal
+wires over the cells (made by `make picture PICTURE_ODB=build/orxeq/6_final.odb`):
 capture SRAMs in the west, spectral SRAMs along the north edge, the solver's
 workspace SRAMs on the east edge, and the keep-out in the northeast corner.
 
@@ -29,8 +29,10 @@ passes. On the scan-stitched database `gatesim`, `equiv`, `crossings`,
 taps) pass, and `rtl` fails on registers that synthesis merged and left
 unnamed (see `signoff/pending`). Detailed routing completed with 4 M4 spacing
 markers, all at the pins of stacked macro pairs (run route-1), which need a
-floorplan change. The final database, GDS, hand-off views, IR drop and the
-whole sign-off run are open.
+floorplan change, and a final database and GDS were written. With the flow's
+own extraction the routed design misses hold at FF by 24.8 ps on 46 endpoints,
+so the hold ECO on the routed database is the next stage. Hand-off views, IR
+drop and the whole sign-off run are open.
 
 Figures come from the frozen RTL with the flow of commit 775284e (runs
 place-4 and route-1 in `runs/`), the bench, coverage and mutant figures from
@@ -42,7 +44,8 @@ estimated from placement or global routing.
 | Estimate, trigger to loaded taps | at most 20,000 clk_div4 cycles | 18,847 | bench workload run |
 | Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | bench workload run |
 | Setup WNS at SS, 5% OCV | 0 ps | +2.0 ps clk_fast, +2.9 ps clk_div2, over +50 ps clk_div4 and clk_cfg | route-1, after global route |
-| Hold WNS at FF | 0 ps | +12.0 ps worst (clk_div2), with a 15 ps repair margin | route-1, after global route |
+| Hold WNS at FF | 0 ps | +12.0 ps after global route; -24.8 ps (clk_fast, 46 endpoints) routed, flow extraction | route-1 |
+| Setup WNS at SS, routed | 0 ps | +8.3 ps clk_fast, +35.9 ps clk_div2, flow extraction | route-1 |
 | Insertion delay at SS | 350 ps clk_fast, 420 ps divided | 286.5 / 283.3 / 294.7 ps | route-1, clock tree |
 | Skew within and across domains at SS | 80 ps | 50.6 within, 58.8 across | route-1, clock tree |
 | Clock-pin slew at TT | 60 ps | 45.6 ps | route-1, clock tree |
