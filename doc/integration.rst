@@ -81,6 +81,61 @@ pins is budgeted by integration, and its drop adds to the block's own.
 Hand-off views
 --------------
 
-The routed database, GDS, LEF, Liberty timing model, netlist, SPEF and the
-constraints of both modes are built by the Makefile. Their state is in the
-README: until the block is routed and signed off they are not available.
+The views of the routed block are built by ``make views`` into
+``build/orxeq/views/`` from the final database and GDS. They are never
+committed. Their state is in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``orxeq.lef``
+     - Abstract with the 223 signal pins on M4 and M5 and VDD and VSS on M9.
+       Every layer from M1 to M9 is blocked over the outline except a 0.45 µm
+       strip along the north edge, where the block has no shapes.
+   * - ``orxeq_slow.lib``, ``orxeq_fast.lib``, ``orxeq_typical.lib``
+     - Timing models of the functional mode, one per corner
+   * - ``orxeq.v``
+     - Routed netlist without fill and decap cells
+   * - ``orxeq.spef``
+     - Parasitics of the routed block, used at every corner
+   * - ``orxeq.sdc``
+     - Functional constraints as the flow reads them at SS, in ps and fF
+   * - ``orxeq.gds``
+     - Layout, with the SRAM macros as black boxes
+   * - ``summary.txt``
+     - Insertion delay, clock-to-output, setup and hold of each model
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell libraries
+     - Model
+   * - slow
+     - SS, 0.63 V, 100 C
+     - ``orxeq_slow.lib``
+   * - fast
+     - FF, 0.77 V, 0 C
+     - ``orxeq_fast.lib``
+   * - typical
+     - TT, 0.70 V, 25 C
+     - ``orxeq_typical.lib``
+
+The SRAM macros have a single view, which is used at every corner.
+
+Each model is written in an OpenROAD session that has only its own corner
+loaded, with the routed parasitics and propagated clocks. With several corners
+loaded the fast model would take the slow clock-to-output and hide hold misses
+at the chip level. The arcs count from the ``clk_fast`` and ``clk_cfg`` ports
+and include the insertion delay. The driving cells of the block's constraints
+are left out of the models, so the chip's own drivers on the clock ports are
+counted once. The models carry neither the block's derates nor its clock
+uncertainty, which the chip applies with its own.
+
+Note that the models have no arcs on ``scan_in[14:9]`` and ``scan_out[14:9]``,
+the chains of ``clk_div2`` and ``clk_div4``, because a generated clock inside
+the block has no port to refer to. Scan shift is timed with
+``constraints/shift.sdc`` on the netlist and SPEF, and has no model.
+VDD and VSS appear as inputs without arcs in the Liberty files.
