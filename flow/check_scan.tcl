@@ -20,13 +20,13 @@ if {[dict size $chains] != 16} { lappend problems "[dict size $chains] chains li
 
 proc escaped {name} { string map {[ \\[ ] \\]} $name }
 
-# Loads of a net, through any buffers that repair put on it
+# Loads of a net, through any buffers and hold buffers that repair put on it
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} { lappend found {*}[sinks $output] }
     } else {
@@ -41,7 +41,7 @@ proc source_net {net} {
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return $net }
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }

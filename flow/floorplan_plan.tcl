@@ -9,6 +9,8 @@ set edge_band 14.0
 set channel 14.0         ;# between macro pins that face each other
 set back_gap 6.0         ;# between macro backs
 set fifo_gap 20.0
+set stack_gap 0.96       ;# between stacked macros: 20 M4 tracks, so that the lowest pin of the
+                         ;# upper macro (48 nm above its edge) is reached clear of the obstruction below
 
 # Outline fixed at RTL freeze. The placed design of the frozen RTL holds 12,676 um2 of
 # cells, taps and macros; 52% of the core gives 24,377 um2, and at 1.6:1 a height of
@@ -136,7 +138,15 @@ proc macro_problems {block} {
     if {[inside_keepout $box $keepout]} { lappend problems "$name enters the keep-out" }
     if {[$inst getOrient] ne [lindex $spec 2]} { lappend problems "$name is [$inst getOrient], planned [lindex $spec 2]" }
     foreach other $placed {
-      if {[boxes_overlap $box [$other getBBox]]} { lappend problems "$name overlaps [$other getName]" }
+      set obox [$other getBBox]
+      if {[boxes_overlap $box $obox]} { lappend problems "$name overlaps [$other getName]" }
+      # Macros in one column must keep the stacking gap between them
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]} {
+        set gap [expr {max([$box yMin] - [$obox yMax], [$obox yMin] - [$box yMax])}]
+        if {$gap >= 0 && $gap < round($::stack_gap * [$block getDbUnitsPerMicron])} {
+          lappend problems "$name and [$other getName] are stacked [expr {$gap / double([$block getDbUnitsPerMicron])}] um apart, under the stacking gap"
+        }
+      }
     }
     lappend placed $inst
   }
@@ -188,4 +198,9 @@ proc pin_problems {block} {
 proc check_pins {block} {
   set problems [pin_problems $block]
   if {[llength $problems]} { error "pins off plan: [join [lrange $problems 0 9] {; }]" }
+}
+
+# A hard placement blockage over the gap between two stacked macros, from x0 to x1 (um)
+proc stack_blockage {block x0 y_low x1} {
+  create_blockage -region [list $x0 $y_low $x1 [expr {$y_low + $::stack_gap}]]
 }

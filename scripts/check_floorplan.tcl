@@ -125,15 +125,15 @@ foreach problem [pin_problems $block] { fail $problem }
 foreach problem [macro_problems $block] { fail $problem }
 
 # SCAN CHAINS
-# A chain head is a scan_in port whose net reaches an SI pin, through the buffers that
-# repair may have put on the port
+# A chain head is a scan_in port whose net reaches an SI pin, through the port buffer and
+# the buffers and hold buffers that repair may have put behind it
 proc reaches_scan_input {net depth} {
-  if {$net eq "NULL" || $depth > 4} { return 0 }
+  if {$net eq "NULL" || $depth > 12} { return 0 }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [reaches_scan_input [$output getNet] [expr {$depth + 1}]]} {
         return 1

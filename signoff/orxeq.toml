@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 stage = "6_final"
+build = "build/orxeq"
 
 [files]
-synth = "build/orxeq/1_synth.v"
-odb = "build/orxeq/$stage.odb"
-gds = "build/orxeq/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -80,3 +81,39 @@ output_ns = [0.0, 0.1]
 [[retimed]]
 registers = ["spec_rd_addr*", "u_spectral.welch_i*", "u_spectral.welch_d_half", "u_spectral.write_addr*", "u_spectral.xspec_a*", "u_spectral.xspec_b_addr*", "u_spectral.ref_addr*", "u_spectral.p2_cross", "u_spectral.p3_cross", "u_spectral.p4_cross", "u_spectral.u_xspec.we", "u_fir.g_lane*.u_lane.product_carry*", "u_solver.u_fma.gap_signed*"]
 reason = "synthesis merges these registers with others of the same next state (address and pipeline copies), and the surviving flops keep no name of the RTL"
+
+# FAULTS
+# Each of the project's own checks is seen to fail once on a bad design or layout
+[[fault]]
+name = "unreset_stream_valid"
+patch = "tests/faults/unreset_stream_valid.patch"
+command = "make four-state"
+says = "eq_tvalid is x"
+
+[[fault]]
+name = "open_scan_input"
+build = "openroad -threads 4 -no_splash -exit tests/faults/open_scan_input.tcl"
+command = "make scan-shift"
+says = "1 of 16 chains do not shift as listed"
+needs = ["build/orxeq/6_final.odb"]
+
+[[fault]]
+name = "weak_clock_buffer"
+build = "openroad -threads 4 -no_splash -exit tests/faults/weak_clock_buffer.tcl"
+command = "make check-clocks"
+says = "clk_div2 skew"
+needs = ["build/orxeq/6_final.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -threads 4 -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "make check-vt"
+says = "FAIL check-vt: SLVT is"
+needs = ["build/orxeq/6_final.odb"]
+
+[[fault]]
+name = "macro_in_keepout"
+build = "openroad -threads 4 -no_splash -exit tests/faults/macro_in_keepout.tcl"
+command = "make check-floorplan"
+says = "lies in the keep-out"
+needs = ["build/orxeq/4_place.odb"]
