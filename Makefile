@@ -63,7 +63,7 @@ $(BUILD)/4_place_global.odb: $(STAMPS)/4_place
 	$(call stage,STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl,4_place_global)
 
 FLOORPLAN_ODB ?= $(BUILD)/4_place.odb
-check-floorplan: $(FLOORPLAN_ODB)
+check-floorplan:
 	CHECK_ODB=$(FLOORPLAN_ODB) openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
 bench:
@@ -97,7 +97,8 @@ picture: $(PICTURE_ODB) scripts/layout_picture.tcl
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 	convert $(BUILD)/reports/layout.png -colors 32 doc/images/orxeq_layout.png
 
-# Tree and setup at SS, hold at FF, then setup again at SS, each with one corner loaded
+# Tree and setup at SS, hold at FF, then setup again at SS, each with one corner loaded.
+# Hold repair with both corners loaded had not ended after 20 minutes.
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl flow/repair.tcl flow/slack.tcl $(SDC)
 
 $(BUILD)/5_2_cts_setup.odb: $(BUILD)/5_1_scan.odb $(CTS_INPUTS)
@@ -131,16 +132,18 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/5_2_cts.odb flow/groute.tcl flow/corners.tcl f
 $(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 	$(call stage,THREADS=$(THREADS) $(OPENROAD) flow/route.tcl,6_2_route)
 
-# A hold ECO on the routed database, run only where routing has left hold misses
+# ECO on the routed database: slew, capacitance and hold at SS and FF in one session. The
+# divider gates sit at the clk_fast root, so loading both corners does not mix the divided
+# clocks' latencies.
 ECO_HOLD_MARGIN ?= 10
 .PHONY: eco
 eco: $(BUILD)/6_3_eco.odb
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_2_route.odb flow/eco.tcl flow/corners.tcl $(SDC)
-	$(call stage,FLOW_CORNERS=fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) THREADS=$(THREADS) \
-	  $(OPENROAD) flow/eco.tcl,6_3_eco)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_IN=6_2_route ECO_OUT=6_3_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,6_3_eco)
 
-# The final views come from the routed database, or from the ECO's with ROUTED=6_3_eco
-ROUTED ?= 6_2_route
+# The final views come from the ECO's database, or from the router's with ROUTED=6_2_route
+ROUTED ?= 6_3_eco
 $(BUILD)/6_final.odb: $(BUILD)/$(ROUTED).odb flow/final.tcl flow/corners.tcl flow/slack.tcl $(SDC)
 	$(call stage,FLOW_CORNERS=slow ROUTED=$(ROUTED) $(OPENROAD) flow/final.tcl,6_final)
 	$(call stage,FLOW_CORNERS=fast SLACK_STAGE=6_final $(OPENROAD) flow/slack.tcl,6_final_fast)
@@ -204,3 +207,4 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/orxeq.toml --out build/signoff_full || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+include flow/views.mk

@@ -106,8 +106,12 @@ test or run that covers the case.
      - serious
      - The shift constraints set only ``test_mode``, leave ``scan_en`` free,
        and carry no crossing exception, so shift and capture paths are both
-       timed and repaired on clk_scan.
-     - Timing of mode shift, hold at the fast corner.
+       timed on clk_scan. The tree builder had levelled the cfg mux's clk_fast
+       input like a register pin, which put the cfg registers about 300 ps
+       behind the clk_fast registers in test mode (hold -347 ps at SS in shift,
+       run route-1). The clock tree stage now feeds that input from the port
+       through as many buffers as bring the cfg registers level with clk_fast.
+     - Sign-off timing of mode shift, hold at every corner.
    * - R3
      - A single low TVALID cycle on one stream shifts all later samples of that
        stream by one against the other, and wrong taps load with no status.

@@ -521,9 +521,12 @@ clk_scan and the clk_cfg mux selects it.
 
 The shift constraints leave ``scan_en`` free, so that both the shift paths and
 the capture cycle are timed on clk_scan. In the capture cycle the clk_cfg and
-clk_fast registers share one clk_scan edge through trees that are not balanced
-against each other, and the register-port handshake flops must meet hold there.
-The shift mode therefore carries no crossing exception.
+clk_fast registers share one clk_scan edge, and the register-port handshake
+flops must meet hold there. The shift mode therefore carries no crossing
+exception, and the clock tree stage balances the cfg tree against clk_fast in
+test mode. The clk_cfg mux takes clk_fast straight from the port, behind as
+many buffers as bring the cfg registers level with the mean clk_fast register
+arrival at the slow corner.
 
 Floorplan
 ---------
@@ -559,6 +562,10 @@ utilization target is 52.3% of 24,254 µm². With a 2.16 µm margin the die is
 - Northeast corner: a square keep-out a quarter of the core height on a side,
   with no cells and no routing below M6, for the radio unit's process and
   temperature monitor.
+
+Stacked macros keep a 0.96 µm gap (20 M4 tracks) under a placement blockage.
+The lowest read-data pin of each macro lies 48 nm above its edge, and with the
+macros abutted its wire broke M4 spacing to the obstruction of the macro below.
 
 Signals route on M1 to M7. M8 and M9 carry the power grid.
 

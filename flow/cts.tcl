@@ -264,6 +264,68 @@ for {set pass 0} {$pass < 10} {incr pass} {
   estimate_parasitics -placement
 }
 
+# TEST CLOCK OF THE CFG TREE
+# In test mode the cfg registers take clk_fast through the clock mux. The tree builder levels
+# the mux's clk_fast input like a register pin, which puts the cfg registers about 300 ps
+# behind the clk_fast registers in shift and capture, and breaks hold on every path between
+# the two. The input is moved to the clk_fast port and delayed by buffers until the cfg
+# registers, reached through it, arrive level with the clk_fast registers' mean.
+set mux [$block findInst u_clkrst.u_mux_cfg.u_mux]
+proc source_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set test_pin ""
+set func_pin ""
+foreach iterm [$mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  switch [source_port [$iterm getNet]] {
+    clk_fast { set test_pin $iterm }
+    clk_cfg { set func_pin $iterm }
+  }
+}
+if {$test_pin eq "" || $func_pin eq ""} { error "clock mux inputs from clk_fast and clk_cfg not found" }
+$test_pin disconnect
+$test_pin connect $root_net
+puts "test clock: [remove_idle_buffers] buffers of the mux's clk_fast input removed"
+estimate_parasitics -placement
+
+proc pin_arrival {iterm} {
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+proc test_gap {func_pin test_pin} {
+  set arrivals [pin_arrivals]
+  set fast {}
+  set cfg {}
+  dict for {pin entry} $arrivals {
+    lassign $entry clock time
+    if {$clock eq "clk_fast"} { lappend fast $time }
+    if {$clock eq "clk_cfg"} { lappend cfg $time }
+  }
+  set below_mux [expr {[mean $cfg] - [pin_arrival $func_pin]}]
+  return [expr {[mean $fast] - [pin_arrival $test_pin] - $below_mux}]
+}
+set test_buffers 0
+lassign [$root_buffer getLocation] root_x root_y
+for {set pass 0} {$pass < 30} {incr pass} {
+  set gap [test_gap $func_pin $test_pin]
+  puts [format "test clock %d: cfg registers %.1f ps ahead of clk_fast in test mode" $pass $gap]
+  if {$gap < 12} break
+  set buffer [insert_ahead [list $test_pin]]
+  if {!$test_buffers} {
+    $buffer setLocation $root_x [expr {$root_y + 2160}]
+  }
+  incr test_buffers
+  estimate_parasitics -placement
+}
+
 # CLOCK PIN SLEW
 # A leaf with a far sink breaks the slew limit. Its far half moves to a sibling buffer, fed
 # by the leaf's own input, so that its arrival stays level with the rest.
@@ -323,15 +385,12 @@ write_db $out/5_2_cts_tree.odb
 if {[info exists ::env(STOP_AFTER_TREE)] && $::env(STOP_AFTER_TREE)} exit
 
 # SETUP REPAIR
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
-sta::redirect_string_begin
-check_placement -verbose
-set placement [sta::redirect_string_end]
-if {[regexp {violation|ERROR} $placement]} { puts $placement; error "illegal placement" }
+require_legal_placement 5_2_cts_setup
 estimate_parasitics -placement
 
 slack_table $reports/cts_setup_slack_slow.txt

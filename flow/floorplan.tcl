@@ -86,11 +86,13 @@ set h32 [macro_size $db fakeram7_256x32 1]
 # Capture pairs in two columns in the west third, pins east, stacked about mid-height
 set column_west [expr {$x0 + $edge_band}]
 set column_east [expr {$column_west + $w256 + $channel}]
-set pair_y [snap [expr {$y0 + ($core_height - 2 * $h256) / 2.0}] $track_y]
+set pair_y [snap [expr {$y0 + ($core_height - 2 * $h256 - $stack_gap) / 2.0}] $track_y]
 place_at $macros ref0 $column_west $pair_y MY
-place_at $macros ref1 $column_west [expr {$pair_y + $h256}] MY
+place_at $macros ref1 $column_west [expr {$pair_y + $h256 + $stack_gap}] MY
 place_at $macros obs0 $column_east $pair_y MY
-place_at $macros obs1 $column_east [expr {$pair_y + $h256}] MY
+place_at $macros obs1 $column_east [expr {$pair_y + $h256 + $stack_gap}] MY
+stack_blockage $block $column_west [expr {$pair_y + $h256}] [expr {$column_west + $w256}]
+stack_blockage $block $column_east [expr {$pair_y + $h256}] [expr {$column_east + $w256}]
 set west_third [expr {$x0 + $core_width / 3.0}]
 if {$column_east + $w256 > $west_third} { error "capture columns end at [expr {$column_east + $w256}] um, beyond the west third" }
 
@@ -101,7 +103,8 @@ set free_east [expr {[lindex $keepout 0] - $back_gap}]
 if {$free_east - $free_west < $group_width} { error "spectral SRAMs need $group_width um between the west third and the keep-out" }
 set x [snap [expr {$free_west + ($free_east - $free_west - $group_width) / 2.0}] $grid_x]
 place_at $macros fft_bank1 $x [expr {$y1 - $h128}] MY
-place_at $macros fft_bank0 $x [expr {$y1 - 2 * $h128}] MY
+place_at $macros fft_bank0 $x [expr {$y1 - 2 * $h128 - $stack_gap}] MY
+stack_blockage $block $x [expr {$y1 - $h128 - $stack_gap}] [expr {$x + $w128}]
 set x [expr {$x + $w128 + $channel}]
 place_at $macros xspec $x [expr {$y1 - $h256}] R0
 set x [expr {$x + $w256 + $back_gap}]
@@ -112,7 +115,8 @@ place_at $macros refspec $x [expr {$y1 - $h32}] R0
 # Workspace flush with the east edge, pins west, below the output FIFO under the keep-out
 set ws_top [snap [expr {[lindex $keepout 1] - $fifo_gap}] $track_y]
 place_at $macros ws1 [expr {$x1 - $w128}] [expr {$ws_top - $h128}] R0
-place_at $macros ws0 [expr {$x1 - $w128}] [expr {$ws_top - 2 * $h128}] R0
+place_at $macros ws0 [expr {$x1 - $w128}] [expr {$ws_top - 2 * $h128 - $stack_gap}] R0
+stack_blockage $block [expr {$x1 - $w128}] [expr {$ws_top - $h128 - $stack_gap}] $x1
 
 check_macros $block
 

@@ -15,7 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # case values in func hide them from repair. The values are lifted while they are buffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_connect
@@ -32,11 +32,13 @@ check_antennas -report_file $reports/antenna.txt
 
 # TIMING REPAIR
 # Wires at global route cost slew and SS setup that the placement estimate did not show.
-# Repair keeps the hold buffers, and the few SS hold misses are mended in the same pass.
+# The few SS hold misses are mended in the same pass. The FF hold margin for the routed
+# clock wires is given at the clock tree stage, because hold repair of about 4,900
+# endpoints with these parasitics had not ended after 25 minutes.
 estimate_parasitics -global_routing
 slack_table $reports/6_1_groute_before_[join $::flow_corners _].txt
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
@@ -44,10 +46,7 @@ set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 
-sta::redirect_string_begin
-check_placement -verbose
-set placement [sta::redirect_string_end]
-if {[regexp {violation|ERROR} $placement]} { puts $placement; error "illegal placement" }
+require_legal_placement 6_1_groute
 
 estimate_parasitics -global_routing
 slack_table $reports/6_1_groute_slack_[join $::flow_corners _].txt

@@ -29,10 +29,7 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
-sta::redirect_string_begin
-check_placement -verbose
-set placement [sta::redirect_string_end]
-if {[regexp {violation|ERROR} $placement]} { puts $placement; error "illegal placement" }
+require_legal_placement 4_place
 estimate_parasitics -placement
 
 # REPORTS

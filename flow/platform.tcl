@@ -47,3 +47,18 @@ set site asap7sc7p5t
 
 set min_routing_layer M2
 set max_routing_layer M7
+
+# PLACEMENT CHECK
+# The checker stops on its first error, so its report is captured around it. A failing
+# database is kept beside the stage's for inspection.
+proc require_legal_placement {stage} {
+  sta::redirect_string_begin
+  set status [catch {check_placement -verbose} message]
+  set report [sta::redirect_string_end]
+  if {$status || [regexp {violation|ERROR} $report]} {
+    puts $report
+    puts $message
+    write_db $::env(OUT_DIR)/${stage}_illegal.odb
+    error "illegal placement in $stage"
+  }
+}

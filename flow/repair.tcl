@@ -14,10 +14,11 @@ estimate_parasitics -placement
 
 # REPAIR
 # The platform's *xp* pattern bars the HB delay cells, which give hold the most delay for
-# their area. Hold repair alone may use them.
+# their area. Hold repair alone may use them. Its 40 ps margin covers the routed clock
+# wires, which put some leaves 37 ps later than the placement estimate in run route-1.
 if {$kind eq "hold"} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 40
 } else {
   # Hold buffers stay, so no buffer is removed here
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
@@ -26,10 +27,7 @@ if {$kind eq "hold"} {
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
-sta::redirect_string_begin
-check_placement -verbose
-set placement [sta::redirect_string_end]
-if {[regexp {violation|ERROR} $placement]} { puts $placement; error "illegal placement" }
+require_legal_placement $::env(REPAIR_OUT)
 estimate_parasitics -placement
 
 slack_table $reports/$::env(REPAIR_OUT)_slack_[join $::flow_corners _].txt

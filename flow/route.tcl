@@ -14,10 +14,7 @@ foreach flavor {L R SL} {
 }
 filler_placement $fill_cells
 global_connect
-sta::redirect_string_begin
-check_placement -verbose
-set placement [sta::redirect_string_end]
-if {[regexp {violation|ERROR} $placement]} { puts $placement; error "illegal placement after fill" }
+require_legal_placement 6_2_route
 
 # DETAILED ROUTE
 set_thread_count $::env(THREADS)

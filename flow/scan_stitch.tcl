@@ -244,13 +244,15 @@ foreach chain $chains {
 close $summary
 puts [exec cat $reports/scan_summary.txt]
 
+# PORT BUFFERS
+# Every port meets the logic through a buffer of its own, once the scan ports are wired. Later
+# setup repair runs with -skip_buffer_removal, which keeps them.
+buffer_ports
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
 detailed_placement
-sta::redirect_string_begin
-check_placement -verbose
-set placement [sta::redirect_string_end]
-if {[regexp {violation|ERROR} $placement]} { puts $placement; error "illegal placement" }
+require_legal_placement 5_1_scan
 
 write_db $out/5_1_scan.odb

@@ -24,7 +24,10 @@ read_slang --top orxeq {*}$sources
 setattr -unset init
 
 hierarchy -check -top orxeq
-synth -top orxeq -flatten -run :fine
+# Registers stay out of the ROM read ports and the state machines keep their encoding, so
+# that every register of the netlist has its RTL name. Folded into the twiddle and seed
+# ROMs, and recoded, 44 registers lost their names and the RTL comparison failed.
+synth -top orxeq -flatten -nordff -nofsm -run :fine
 chformal -remove
 opt -purge
 
