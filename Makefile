@@ -132,15 +132,21 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/5_2_cts.odb flow/groute.tcl flow/corners.tcl f
 $(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 	$(call stage,THREADS=$(THREADS) $(OPENROAD) flow/route.tcl,6_2_route)
 
-# ECO on the routed database: slew, capacitance and hold at SS and FF in one session. The
-# divider gates sit at the clk_fast root, so loading both corners does not mix the divided
-# clocks' latencies.
+# ECO on the routed database in two sessions, each with SS and FF loaded: slew, setup and
+# hold with the functional constraints, then hold with the shift constraints and a fresh
+# route. The divider gates sit at the clk_fast root, so loading both corners does not mix
+# the divided clocks' latencies.
 ECO_HOLD_MARGIN ?= 10
+ECO_INPUTS = flow/eco.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc
 .PHONY: eco
 eco: $(BUILD)/6_3_eco.odb
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_route.odb flow/eco.tcl flow/corners.tcl $(SDC)
-	$(call stage,FLOW_CORNERS="slow fast" ECO_IN=6_2_route ECO_OUT=6_3_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,6_3_eco)
+$(BUILD)/6_3_eco_func.odb: $(BUILD)/6_2_route.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=func ECO_IN=6_2_route ECO_OUT=6_3_eco_func \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,6_3_eco_func)
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco_func.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=6_3_eco_func ECO_OUT=6_3_eco \
+	  SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) THREADS=$(THREADS) \
+	  $(OPENROAD) flow/eco.tcl,6_3_eco)
 
 # The final views come from the ECO's database, or from the router's with ROUTED=6_2_route
 ROUTED ?= 6_3_eco
