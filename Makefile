@@ -63,8 +63,10 @@ $(BUILD)/4_place_global.odb: $(STAMPS)/4_place
 	$(call stage,STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl,4_place_global)
 
 FLOORPLAN_ODB ?= $(BUILD)/4_place.odb
+CHECK_UTILIZATION ?= judge
 check-floorplan:
-	CHECK_ODB=$(FLOORPLAN_ODB) openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(FLOORPLAN_ODB) CHECK_UTILIZATION=$(CHECK_UTILIZATION) \
+	  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
 bench:
 	signoff run signoff/orxeq.toml --only bench --out build/signoff_bench
@@ -175,9 +177,11 @@ FINAL_ODB = $(BUILD)/6_final.odb
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_1_scan.odb)
 CLOCK_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_2_cts.odb)
 VT_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/5_1_scan.odb)
-# Parasitics of the sign-off run, one SPEF for each corner, only with the final database
+# Parasitics for the clock check on the final database: the sign-off run's, one SPEF for
+# each corner, or else the final stage's own extraction
 SIGNOFF_SPEF = build/signoff_full/parasitics/CORNER.spef
-CLOCK_SPEF ?= $(if $(and $(wildcard $(FINAL_ODB)),$(wildcard $(subst CORNER,slow,$(SIGNOFF_SPEF)))),$(SIGNOFF_SPEF),)
+FINAL_SPEF = $(if $(wildcard $(subst CORNER,SS,$(SIGNOFF_SPEF))),$(SIGNOFF_SPEF),$(wildcard $(BUILD)/6_final.spef))
+CLOCK_SPEF ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_SPEF),)
 
 four-state:
 	bash scripts/four_state.sh
@@ -195,9 +199,12 @@ check-vt:
 # Every check runs even after another has failed
 checks:
 	@failed=""; \
-	for target in four-state scan-shift check-clocks check-vt check-floorplan; do \
-	  $(MAKE) --no-print-directory $$target FLOORPLAN_ODB=$(VT_ODB) || failed="$$failed $$target"; \
+	for target in four-state scan-shift check-clocks check-vt; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(BUILD)/4_place.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(VT_ODB) CHECK_UTILIZATION=report \
+	  || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 

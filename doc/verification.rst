@@ -124,14 +124,18 @@ Coverage and mutants
 Netlist checks
 --------------
 
-On the scan-stitched database of the frozen RTL (``signoff run -D
-stage=snap_scan``, a copy of ``5_1_scan.odb``) the sign-off command's
-``gatesim`` passes every run on the synthesized and the stitched netlist from
-three random starts and from all ones, ``equiv`` proves the stitched netlist
-equal to the synthesized one, and ``crossings``, ``structure`` and ``size``
-pass. The comparison with the RTL holds ``test_mode`` at 0, since the clock
-gates that synthesis infers take it on their test enable and the RTL's
-register enables do not.
+The sign-off command's ``gatesim`` runs every bench run on the synthesized and
+the final netlist from three random starts and from all ones, ``equiv`` proves
+the final netlist equal to the synthesized one, and ``rtl`` proves it equal to
+the RTL, register by register. The comparisons hold ``test_mode`` at 0, since
+the clock gates that synthesis infers take it on their test enable and the
+RTL's register enables do not.
+
+The comparison with the RTL needs every register of the netlist to keep its RTL
+name. Synthesis therefore runs with ``-nordff -nofsm``: with the defaults it
+folded the address registers of the twiddle and reciprocal-seed tables into ROM
+read ports and recoded a solver state machine, which left 44 registers without
+a name and 264 registers different in the random runs.
 
 Project checks
 --------------
@@ -159,7 +163,41 @@ Project checks
      - SLVT at most 28% of standard cells
    * - floorplan
      - ``make check-floorplan``
-     - utilization, keep-out, pin sides, macro orientation, routing layers
+     - utilization of the placed design, keep-out, pin sides, macro
+       orientation and stacking gap, chain count, routing layers
+
+Each check is seen to fail on a bad design or layout planted in a copy of the
+project by the ``[[fault]]`` entries of ``signoff/orxeq.toml``, which the
+sign-off command's ``faults`` check runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Caught by
+   * - ``unreset_stream_valid``
+     - the output FIFO's valid bits lose their reset
+     - four-state reset (``eq_tvalid is x``)
+   * - ``open_scan_input``
+     - the SI pin of the middle flop of chain 0 is disconnected
+     - scan shift
+   * - ``weak_clock_buffer``
+     - the clk_div2 tree buffer with the most leaf buffers becomes a BUFx2
+     - clocks (clk_div2 skew)
+   * - ``slvt_swap``
+     - every LVT and RVT cell takes its SLVT twin
+     - Vt mix
+   * - ``macro_in_keepout``
+     - ``u_xspec`` moves into the keep-out
+     - floorplan
+
+The clock check times shift mode with ``test_mode`` free and the cfg mux's
+select pins held at their test values, because OpenSTA passes no rising edge
+through a clock gate whose test enable is held at 1. On the final database it
+reads the sign-off run's parasitics, or the final stage's own extraction.
+Utilization is judged on the placed design, where the 52% sizes the outline,
+and only reported for later stages.
 
 Icarus 13 rejects some constructs of the RTL (enum-valued conditionals, whole
 unpacked array assignments, loop-indexed packed part-selects), so the

@@ -20,10 +20,11 @@ if {![info exists ::env(CHECK_CLOCKS_SESSION)]} {
     puts "FAIL check-clocks: no database $database"
     exit 1
   }
-  # A SPEF name may hold CORNER, which each session replaces by slow or fast
+  # A SPEF name may hold CORNER, which each session replaces by SS or FF, as the sign-off
+  # run names its parasitics
   set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
   foreach corner {slow fast} {
-    set file [string map [list CORNER $corner] $spef]
+    set file [string map [list CORNER [dict get {slow SS fast FF} $corner]] $spef]
     if {$spef ne "" && ![file exists $file]} {
       puts "FAIL check-clocks: no SPEF $file"
       exit 1
@@ -63,7 +64,7 @@ if {![info exists ::env(CHECK_CLOCKS_SESSION)]} {
 # ONE SESSION
 lassign $::env(CHECK_CLOCKS_SESSION) mode corner
 set database $::env(CHECK_ODB)
-set spef [string map [list CORNER $corner] $::env(CHECK_SPEF)]
+set spef [string map [list CORNER [dict get {slow SS fast FF} $corner]] $::env(CHECK_SPEF)]
 set failures 0
 proc fail {message} {
   global failures mode corner

@@ -33,7 +33,10 @@ set core [$block getCoreArea]
 set share [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set tolerance 5.0
 puts [format "utilization %.1f%% of the core, planned %.0f%%" $share [expr {100 * $utilization}]]
-if {abs($share - 100 * $utilization) > $tolerance} {
+# The 52% sizes the outline from the placed design. Later stages add the clock tree and
+# hold buffers, so their databases are checked with CHECK_UTILIZATION=report.
+set judged [expr {![info exists ::env(CHECK_UTILIZATION)] || $::env(CHECK_UTILIZATION) ne "report"}]
+if {$judged && abs($share - 100 * $utilization) > $tolerance} {
   fail [format "utilization %.1f%% is more than %.0f points from %.0f%%" $share $tolerance [expr {100 * $utilization}]]
 }
 

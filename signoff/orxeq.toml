@@ -100,9 +100,9 @@ needs = ["build/orxeq/6_final.odb"]
 [[fault]]
 name = "weak_clock_buffer"
 build = "openroad -threads 4 -no_splash -exit tests/faults/weak_clock_buffer.tcl"
-command = "make check-clocks"
+command = "make check-clocks CLOCK_SPEF=build/orxeq/6_final.spef"
 says = "clk_div2 skew"
-needs = ["build/orxeq/6_final.odb"]
+needs = ["build/orxeq/6_final.odb", "build/orxeq/6_final.spef"]
 
 [[fault]]
 name = "slvt_swap"
