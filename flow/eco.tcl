@@ -62,10 +62,10 @@ if {$phase eq "func"} {
   set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buffer \
     -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMin] / 1000.0 + 1.0}]]
-  # The block is routed again after repair, which moved setup by up to 15 ps and slew by
-  # 18 ps in run route-3, so both are repaired with 20 ps to spare
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_buffer_removal -repair_tns 100
+  # Repair with 20 ps of setup and slew to spare made the reroute worse in run route-4
+  # (-120.9 ps on the tap load enable), so the margins stay at those of route-3
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set_dont_use $dont_use

@@ -69,3 +69,43 @@ routing stages.
      - 4 (M4 spacing at stacked macro pins)
      - 13,276 (design area)
      - :doc:`route`
+   * - eco-1
+     - commit eafb68d (frozen), route-1 database
+     - ECO detailed route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 1,942,923 after the router's first pass
+     - 26 buffers added
+     - :doc:`signoff`
+   * - route-2
+     - commit eafb68d (frozen), netlist of route-1, flow of 698b068
+     - final, no ECO, sign-off timing and routing
+     - -1.5 (clk_fast, SS, sign-off)
+     - -1.5
+     - +1.3 func FF, -54.4 shift SS (sign-off)
+     - 0
+     - 0
+     - 13,805 (design area)
+     - :doc:`signoff`
+   * - route-3
+     - commit eafb68d (frozen), synthesis ``-nordff -nofsm``, flow of bfad86b
+     - final after the two-phase ECO, whole sign-off run
+     - -14.9 (clk_fast, SS, sign-off)
+     - -1,554
+     - +12.4 func FF, +12.4 shift FF (sign-off)
+     - 0
+     - 0
+     - 13,849 (design area)
+     - :doc:`signoff`
+   * - route-4
+     - as route-3, ECO with 20 ps setup and slew margins
+     - final
+     - -120.9 (clk_fast, SS, flow extraction)
+     - -7,257
+     - +9.7 (FF, flow extraction)
+     - 0
+     - 0
+     - 13,854 (design area)
+     - :doc:`signoff`

@@ -1,0 +1,203 @@
+Sign-off of route-1, and the second pass
+========================================
+
+route-1 sign-off
+----------------
+
+We ran the sign-off command on the final database of route-1 (flow of commit
+775284e), group by group. Lock, design, bench, coverage and mutants had passed
+on the frozen RTL before. The other checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on route-1
+   * - size, structure, equiv, crossings
+     - pass
+   * - rtl
+     - fail: 264 registers and 45 SRAM inputs differ in the random runs
+   * - gatesim
+     - pass, 24 of 24 items (synthesized and final netlists)
+   * - placement, macros, grid, power
+     - pass, 59.75 mW on the workload run at TT
+   * - drc, lvs
+     - pass (the deck ran on 55 of 273 windows; 20,725 markers in 17 rules
+       that stock blocks break too are not judged)
+   * - corners, parasitics, clocks, sdc
+     - pass
+   * - slack
+     - fail: hold in func (FF -24.8 ps, 48 endpoints; SS -14.3 ps, 1; TT
+       -6.1 ps, 9) and in shift (SS -347 ps, 117 endpoints), removal in shift
+       (-336 ps on the rst_cfg_n synchronizer)
+   * - electrical
+     - fail: 28 slew misses at SS (358.6 ps against 320), 10 at FF, and 7 ports
+       that meet logic without a buffer
+   * - constrained, exceptions
+     - pass
+   * - ir
+     - pass, 2.33% on VDD and 1.31% on VSS (limit 3%)
+   * - routing
+     - fail: the 4 M4 spacing markers at the stacked macro pins; no open, no
+       short, no net above M7
+
+The shift-mode report shows the cause of the large misses::
+
+    u_clkrst.u_mux_cfg.u_mux/Y (AO22x2_ASAP7_75t_L)          0.4945
+    u_clkrst.u_sync_rst_cfg.stage[0]$_DFF_PN0_/CLK            0.5669
+    fir_rd_addr[2]$_SDFFE_PP0P_/CLK (port reference)          0.2512
+    slack (VIOLATED)                                         -0.3355
+
+In test mode the cfg registers take clk_fast through the clock mux. The tree
+builder had levelled the mux's clk_fast input like a register pin, behind 11
+delay buffers, so the cfg tree below it arrived about 300 ps after the clk_fast
+registers. The rtl comparison failed because 44 registers of the netlist had no
+RTL name: synthesis had folded the twiddle and reciprocal-seed lookups into ROM
+read ports with registered outputs (``rom_c``, ``u_twiddle.sine``,
+``u_seed.fraction``) and recoded a solver state machine. Listing the netlist
+names under ``[[retimed]]`` is refused, since that table takes RTL registers.
+
+Fixes
+-----
+
+- The clock tree stage feeds the mux's clk_fast input from the port behind
+  buffers until the cfg registers are level with the clk_fast mean in test
+  mode (about 4 buffers, from 107 ps early to within 11 ps).
+- Port buffers go in after scan stitching, and setup repair keeps them.
+- Global-route repair keeps 15 ps of slew margin.
+- Stacked macros keep a 0.96 µm gap, for the 4 M4 markers of route-1.
+- Hold repair at the tree stage takes a 40 ps margin at FF. Hold repair with
+  global-route parasitics and both corners loaded was tried first and had not
+  ended after 25 minutes (4,902 endpoints), and with both corners at the tree
+  stage after 20 minutes (10,096 endpoints).
+- Synthesis runs with ``-nordff -nofsm``. The rtl comparison of that netlist
+  against the RTL then proves all 7,573 register next states, 757 macro inputs
+  and 68 outputs in 176 s.
+- The ECO could not reroute only the touched nets. With 26 new buffers, the
+  router's first pass over the routed block ended with 1,942,923 markers
+  (run eco-1, stopped), because it routes every net with a guide and takes the
+  existing wires as obstacles. The ECO now clears every signal wire and routes
+  again from a fresh global route.
+
+route-2 and route-3
+-------------------
+
+route-2 carries every fix but the synthesis change, on the netlist of route-1.
+route-3 adds the synthesis change and is the candidate for sign-off. After
+global routing:
+
+.. list-table:: Slack after global route (ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at SS (clk_fast / clk_div2)
+     - Hold WNS at FF (clk_fast / clk_div2)
+     - Overflow
+     - Utilization
+   * - route-2
+     - +0.9 / +4.5
+     - +19.4 / +11.5
+     - 0
+     - 57%
+   * - route-3
+     - +0.3 / -1.2 (1 endpoint)
+     - -3.9 / -3.6 (11 endpoints)
+     - 0
+     - 57%
+
+The hold margin of the tree stage put 7,804 hold buffers into route-2 (+6.2% of
+cell area), against 3,310 with a 15 ps margin in route-1.
+
+route-2 after detailed routing (38 minutes, no marker) went to the final stage
+without an ECO, and sign-off timed it (timing and routing groups):
+
+.. list-table:: Sign-off of route-2 against route-1
+   :header-rows: 1
+
+   * - Item
+     - route-1
+     - route-2
+   * - routing markers
+     - 4
+     - 0
+   * - setup, func SS
+     - +8.3 ps
+     - -1.5 ps (1 endpoint, ``eq_tready`` to ``eq_tdata[11]``)
+   * - hold, func FF / SS / TT
+     - -24.8 / -14.3 / -6.1 ps
+     - +1.3 / +35.8 / +19.8 ps
+   * - hold, shift SS
+     - -346.9 ps (117 endpoints)
+     - -54.4 ps (62 endpoints)
+   * - removal, shift SS
+     - -335.5 ps
+     - -59.0 ps (``rst_fast_n`` synchronizer)
+   * - slew misses at SS
+     - 28
+     - 8 (338 ps against 320)
+   * - ports without a buffer
+     - 7
+     - 1 (``scan_en``)
+
+The balanced test clock took the shift misses from -347 to -54 ps. What is left
+is local skew between single cfg and clk_fast registers in the capture cycle,
+such as ``cfg_state[0]`` into the first stage of ``u_sync_req``, which the
+functional constraints leave untimed as a crossing. The ECO therefore has a
+second session that repairs hold with the shift constraints.
+
+route-3 ECO and sign-off
+------------------------
+
+The routed route-3 had setup -25.8 ps (clk_fast) and -32.7 ps (clk_div2) at SS
+and hold -24.8 ps at FF with the flow's extraction. The ECO's functional phase
+inserted the scan enable's port buffer, repaired slew, brought setup to
++0.1 ps and inserted 31 hold buffers. Its shift phase found hold -48.4 ps at SS
+and -40.9 ps at FF on clk_scan (placement estimate), inserted 74 hold buffers,
+and routed the block again in 41 minutes with no marker. The whole sign-off run
+of the final database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-2 (no ECO)
+     - route-3
+   * - setup, func SS
+     - -1.5 ps (1 endpoint)
+     - -14.9 ps (234 endpoints)
+   * - hold, func FF / SS / TT
+     - +1.3 / +35.8 / +19.8 ps
+     - +12.4 / +26.0 / +24.6 ps
+   * - hold, shift SS / FF
+     - -54.4 / -44.7 ps
+     - +21.9 / +12.4 ps
+   * - removal, shift SS
+     - -59.0 ps
+     - +93.6 ps
+   * - slew misses at SS
+     - 8
+     - 5 (337.7 ps)
+   * - ports without a buffer
+     - 1
+     - 0
+   * - rtl
+     - not run
+     - pass, 7,573 registers proved
+
+Every setup miss is one path shape::
+
+    eq_tready (in)                                   660.3
+    _73405_/Y (AO21x1_ASAP7_75t_SL)                  830.2
+    place2501/Y (BUFx6f_ASAP7_75t_L)   fanout 31     998.3
+    _74190_/Y (AOI21x1_ASAP7_75t_R)                 1094.7
+    u_fir.active_taps[351]$_SDFFE_PP0P_/D  slack    -14.8
+
+The port's budget leaves 529 ps, and the enable fans out to the 896 tap
+registers, whose clock arrives 49 ps before the port registers' mean. The
+reroute after repair moves this tree by about 15 ps. route-4 repaired with
+20 ps of setup and slew margin instead; its reroute gave -120.9 ps (a BUFx16f
+clone driving 66 loads over a long wire, 160 ps in the next AO21) and 365 ps of
+slew, so the ECO keeps the margins of route-3. The own clock check on route-3
+with the sign-off parasitics gives clk_fast 272.1 to 321.1 ps, clk_div2 257.9
+to 332.3 ps and clk_div4 277.2 to 315.3 ps at SS with derates, within 350 and
+420 ps, and the cfg registers at 227.0 to 284.4 ps in shift.
