@@ -201,3 +201,12 @@ slew, so the ECO keeps the margins of route-3. The own clock check on route-3
 with the sign-off parasitics gives clk_fast 272.1 to 321.1 ps, clk_div2 257.9
 to 332.3 ps and clk_div4 277.2 to 315.3 ps at SS with derates, within 350 and
 420 ps, and the cfg registers at 227.0 to 284.4 ps in shift.
+
+The whole run on route-3 with the pending list above ends::
+
+    PASS  faults       5 of 5 items passed, 1016 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN orxeq (not signed off): 27 passed; open: slack, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures are recorded in ``runs/signoff.csv``.
