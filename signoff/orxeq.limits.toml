@@ -82,3 +82,9 @@ max = 20000
 figure = "output_rate"
 value = "bench_output_interval_cycles * bench_mac_lanes"
 max = 33
+
+# Outline fixed at RTL freeze: 52% utilization at 1.6:1, die 201.312 x 127.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 25654
+max = 25657
