@@ -282,7 +282,9 @@ to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
    * - 4
      - ``LOAD_PENDING``
      - level
-     - new taps wait for the frame boundary
+     - new taps wait for the frame boundary; the bit falls two clk_fast
+       cycles after the handshake of the frame's last sample, once the copy is
+       done
    * - 8
      - ``DONE``
      - sticky
@@ -346,7 +348,10 @@ A ``CTRL`` write with more than one command bit set is ignored and sets
      - A pass starts, after any pending load.
    * - ``LOAD_TAPS``
      - no estimate running or pending
-     - The shadow set is copied into the active set at the next frame boundary,
+     - The shadow set is copied into the active set at the next frame boundary
+       (in the clk_fast cycle after the handshake of the frame's last sample,
+       taking the shadow set as it stands then; the new taps first apply to
+       out[0] of the next pass),
        or at once if no pass is running.
 
 Meeting requests
@@ -374,6 +379,10 @@ Meeting requests
    * - Estimate completes while a pass runs
      - ``LOAD_PENDING``; the copy and the new pass follow the frame's last
        sample
+   * - Tap write while ``LOAD_PENDING`` is set
+     - the write goes to the shadow set; it is in the copy if it is accepted
+       by the clk_fast cycle of the frame's last handshake, and waits for the
+       next ``LOAD_TAPS`` if it is accepted later
    * - Write of a sticky bit in the cycle it is set
      - the bit stays set
    * - Two ``STATUS`` events in one cycle

@@ -347,7 +347,19 @@ per clk_fast cycle over its share of the taps, in carry-save form inside the
 loop, and the carry-propagate add and rounding run once per output outside it.
 
 The taps of a pass are the active set. Loads go to the shadow set, and the
-shadow set is copied into the active set only between passes.
+shadow set is copied into the active set only between passes. A load while no
+pass runs copies in the clk_fast cycle that follows the request. A load while a
+pass runs waits (``load_pending``) and copies in the clk_fast cycle after the
+handshake of that frame's last sample, out[1023]: the copy takes the shadow set
+as it stands in that cycle, so a shadow write accepted in the cycle of the last
+handshake is in it. New taps first apply to out[0] of the next pass, whether
+that pass starts at the same boundary or later: a pass that starts at the
+boundary is still shifting zeros into its window when the copy lands and uses
+no tap before its window is full. The copy is taken from the registered frame
+end, not from the handshake itself, so that ``eq_tready`` reaches no tap
+register; the sign-off timing report of the routed block, where ``eq_tready``
+enabled all 896 active tap registers within its port budget, is the reason for
+this change after the RTL freeze.
 
 Register port and sequencing
 ----------------------------
@@ -758,4 +770,5 @@ of the slower clock.
    * - ``load_pending``
      - out
      - fast
-     - a copy to the active set waits for the frame boundary
+     - a copy to the active set waits for the frame boundary; it falls after
+       the copy, two cycles after the frame's last handshake

@@ -99,7 +99,11 @@ module orxeq_fir #(
   assign start_request = fir_start || start_pending;
   assign load_request  = fir_load || load_pending;
   assign start_pass    = start_request && (!fir_busy || frame_end);
-  assign copy_taps     = load_request && (!fir_busy || frame_end);
+  // A copy that waits for a frame boundary is taken from the registered frame
+  // end, in the cycle after the frame's last handshake, so that eq_tready
+  // reaches no tap register. The pass that starts at that boundary is still
+  // filling its window then and uses no tap before the window is full.
+  assign copy_taps     = (load_request && !fir_busy) || (load_pending && frame_done);
 
   always_ff @(posedge clk_fast) begin
     if (rst_fast) begin
