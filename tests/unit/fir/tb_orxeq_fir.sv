@@ -211,6 +211,24 @@ module tb_orxeq_fir;
     last_taken_before <= !rst_fast && eq_tvalid && eq_tready && eq_tlast;
   end
 
+  // A pending load holds load_pending through the copy cycle after the last
+  // handshake, and the flag is low in the cycle after that
+  logic [1:0] pending_at_end = '0;
+
+  always @(posedge clk_fast) begin
+    if (!rst_fast) begin
+      if (pending_at_end[0] && load_pending !== 1'b1) begin
+        fail("load_pending fell in the cycle after the last handshake");
+      end
+      if (pending_at_end[1] && load_pending !== 1'b0) begin
+        fail("load_pending high two cycles after the last handshake");
+      end
+      pending_at_end <= {pending_at_end[0], eq_tvalid && eq_tready && eq_tlast && load_pending};
+    end else begin
+      pending_at_end <= '0;
+    end
+  end
+
   // READ CHECKS
   int  next_read     = 0;
   int  reads         = 0;
@@ -279,13 +297,14 @@ module tb_orxeq_fir;
     case (ready_mode)
       0: eq_tready <= 1'b1;
       1: eq_tready <= ($urandom % 2) == 0;
-      default: begin
+      2: begin
         if (($urandom % 64) == 0) begin
           eq_tready <= 1'b0;
           repeat ($urandom % 200) @(posedge clk_fast);
         end
         eq_tready <= ($urandom % 4) != 0;
       end
+      default: ;  // driven by the sequence
     endcase
   end
 
@@ -357,6 +376,13 @@ module tb_orxeq_fir;
     end
   endtask
 
+  task automatic check_tap(input logic [27:0] expected, input string label);
+    if (sw_tap_rdata !== expected) begin
+      fail($sformatf("%s: active tap %0d = %07x, expected %07x", label, sw_tap_index,
+                     sw_tap_rdata, expected));
+    end
+  endtask
+
   task automatic wait_outputs(input int pass, input int count);
     while (pass_index < pass || (pass_index == pass && out_index < count)) begin
       @(negedge clk_fast);
@@ -377,6 +403,7 @@ module tb_orxeq_fir;
 
   // SEQUENCE
   logic [27:0] zero_taps [TAPS];
+  logic [27:0] late_taps [TAPS];
   longint      start_cycle;
   int          file;
   string       vector_files [12] = '{"taps_t0.hex", "taps_t1.hex", "taps_t2.hex", "taps_t3.hex",
@@ -443,6 +470,15 @@ module tb_orxeq_fir;
     expect_flags(1'b1, 1'b1, 1'b1, "load during pass");
     pulse_load_start(1'b0, 1'b1);
     check_active(taps_t0, "load pending");
+
+    // Reads across the boundary where pass 1 starts
+    sw_tap_index = 5'd5;
+    while (!(eq_tvalid && eq_tready && eq_tlast)) @(negedge clk_fast);
+    check_tap(taps_t0[5], "pass 0 last handshake");
+    @(negedge clk_fast);
+    check_tap(taps_t0[5], "pass 0 copy cycle");
+    @(negedge clk_fast);
+    check_tap(taps_t1[5], "pass 0 after copy");
     wait_frame_end(0);
     measure = 1'b0;
     $display("pass 0: %0d cycles, interval %0d to %0d", cycle - start_cycle, interval_min,
@@ -457,9 +493,52 @@ module tb_orxeq_fir;
 
     // Pass 1: random backpressure
     ready_mode = 1;
+
+    // Load during pass 1 with shadow tap 3 off by one
+    wait_outputs(1, 300);
+    register_write_taps(taps_t0);
+    sw_tap_wr    = 1'b1;
+    sw_tap_index = 5'd3;
+    sw_tap_wdata = taps_t0[3] ^ 28'h1;
+    @(negedge clk_fast);
+    sw_tap_wr = 1'b0;
+    pulse_load_start(1'b1, 1'b0);
+    if (load_pending !== 1'b1) begin
+      fail("load during pass 1 not pending");
+    end
+
+    // Hold back the last sample so that it waits with eq_tvalid and eq_tlast high
+    wait_outputs(1, FRAME - 1);
+    ready_mode = 3;
+    eq_tready  = 1'b0;
+    while (!(eq_tvalid && eq_tlast)) @(negedge clk_fast);
+    wait_cycles(4);
+    expect_flags(1'b1, 1'b0, 1'b1, "pass 1 last sample held");
+    check_tap(taps_t1[3], "pass 1 last sample held");
+
+    // Write tap 3 in the handshake cycle and again in the copy cycle
+    eq_tready    = 1'b1;
+    sw_tap_wr    = 1'b1;
+    sw_tap_wdata = taps_t0[3];
+    check_tap(taps_t1[3], "pass 1 last handshake");
+    @(negedge clk_fast);
+    sw_tap_wdata = ~taps_t0[3];
+    check_tap(taps_t1[3], "pass 1 copy cycle");
+    @(negedge clk_fast);
+    sw_tap_wr = 1'b0;
+    check_tap(taps_t0[3], "pass 1 after copy");
+    check_active(taps_t0, "copy after pass 1");
+
     wait_frame_end(1);
     wait_cycles(2);
     expect_flags(1'b0, 1'b0, 1'b0, "pass 1 end");
+
+    // The write in the copy cycle waits in the shadow set for the next load
+    late_taps    = taps_t0;
+    late_taps[3] = ~taps_t0[3];
+    pulse_load_start(1'b1, 1'b0);
+    @(negedge clk_fast);
+    check_active(late_taps, "load after pass 1");
 
     // Pass 2: load and start together, bursty backpressure
     write_capture(samples_s1);
