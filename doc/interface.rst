@@ -134,7 +134,9 @@ Ports
      - scan chain outputs (low until the chains are stitched)
 
 Inputs are sampled on the rising edge of their clock. Every output is driven
-from a register of its clock domain.
+from a register of its clock domain. The block has one parameter, ``MAC_LANES``
+(1 to 3, default 2), the number of FIR lanes. In functional operation
+``test_mode`` and ``scan_en`` are held low.
 
 Streams
 -------
@@ -150,8 +152,8 @@ trigger cycle, the reference window holds the samples of cycles
 t0 + ``REF_DELAY`` to t0 + ``REF_DELAY`` + 1,023, and the observation window
 those of t0 + ``OBS_DELAY`` to t0 + ``OBS_DELAY`` + 1,023. A stream whose
 TVALID is low in any cycle of its window aborts the estimate: ``CAPTURE_GAP`` is
-set, ``ESTIMATE_BUSY`` falls, the active taps and the running state of the FIR
-are unchanged, and no pass is started.
+set, ``ESTIMATE_BUSY`` falls, the active and shadow taps and the running state
+of the FIR are unchanged, and no pass is started.
 
 The equalized output follows AXI4-Stream rules. ``eq_tdata`` and ``eq_tlast``
 are stable while ``eq_tvalid`` is high and ``eq_tready`` low. A frame is 1,024
@@ -174,14 +176,21 @@ A transfer is a four-phase handshake on clk_cfg:
 #. The block lowers ``cfg_ack``. The next transfer can start in the following
    cycle.
 
-``cfg_rdata`` is stable while ``cfg_ack`` is high. Outside resets, a transfer takes between 4
-and 8 clk_cfg cycles from ``cfg_req`` to ``cfg_ack``. The block never raises
-``cfg_ack`` without ``cfg_req``.
+``cfg_rdata`` is stable while ``cfg_ack`` is high. Outside resets, with
+``cfg_req`` raised in clk_cfg cycle 0, ``cfg_ack`` rises in cycle 4 at the
+earliest and in cycle 8 at the latest. It falls in the cycle after the one in
+which ``cfg_req`` falls. The block never raises ``cfg_ack`` without ``cfg_req``.
+
+The access has taken effect on clk_fast before ``cfg_ack`` rises, so the next
+transfer sees its outcome. This includes the copy of a ``LOAD_TAPS`` accepted
+while no pass runs.
 
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Addresses are word addresses. Unlisted addresses and the bits outside the
+listed fields read 0 and ignore writes. Writes to unlisted addresses and to
+``ID``, ``SCALE`` and ``CONFIG`` are ignored without setting ``CMD_REJECTED``.
 "Static" registers can be written only while no estimate is running or pending
 (``ESTIMATE_BUSY`` and ``START_PENDING`` low). A write to a static register,
 to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
@@ -369,6 +378,19 @@ Meeting requests
        the pass finishes with its own samples and taps
    * - ``START`` while a pass is running but has read all its words
      - capture is armed at once; the pass finishes unchanged
+   * - ``FIR_START`` or ``LOAD_TAPS`` while an estimate runs or is pending
+     - ignored, ``CMD_REJECTED``
+   * - ``FIR_START`` while a pass runs, including the clk_fast cycle of the
+       frame's last handshake
+     - ignored, ``CMD_REJECTED``. A ``FIR_START`` can be accepted from the next
+       clk_fast cycle on.
+   * - ``LOAD_TAPS`` while ``LOAD_PENDING`` is set
+     - joins the pending load. One copy is made at the frame boundary, without
+       ``CMD_REJECTED``.
+   * - ``LOAD_TAPS`` accepted in the clk_fast cycle of the frame's last
+       handshake
+     - the copy is made at this boundary, as for a ``LOAD_TAPS`` accepted
+       earlier in the frame
    * - Tap read while the solver writes taps
      - reads return the active set, which the solver never writes
    * - Tap read in the cycle of a copy to the active set
@@ -376,6 +398,11 @@ Meeting requests
        never a mix of the two
    * - Tap write while an estimate runs or is pending
      - ignored, ``CMD_REJECTED``
+   * - Static register write while an estimate runs or is pending
+     - ignored, ``CMD_REJECTED``
+   * - Any read, or a write of ``IRQ_ENABLE``, ``STATUS`` or ``DROP_COUNT``,
+       while an estimate runs or is pending
+     - served as at any other time
    * - Estimate completes while a pass runs
      - ``LOAD_PENDING``; the copy and the new pass follow the frame's last
        sample
@@ -397,13 +424,17 @@ Meeting requests
      - held behind that pass like a ``START`` during a pass
    * - ``FIR_START`` after a capture aborted by a gap
      - ignored, ``CMD_REJECTED``, since the SRAMs hold parts of two captures
+   * - ``FIR_START`` before any capture has completed since ``rst_fast_n``
+     - ignored, ``CMD_REJECTED``
 
 Resets
 ------
 
 ``rst_fast_n`` must be low for at least 8 clk_fast cycles, and ``rst_cfg_n`` for
 at least 3 clk_cfg cycles. Each side leaves reset on the fourth edge of its
-clock after its port rises.
+clock after its port rises. At power-up both resets must be applied, and
+``rst_cfg_n`` must be low no later than ``rst_fast_n`` rises, so that the fast
+side never takes the undefined request of a clk_cfg side not yet reset.
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +443,24 @@ clock after its port rises.
      - Outcome
    * - ``rst_fast_n`` alone, during an estimate or pass
      - Estimate and pass are aborted, ``eq_tvalid`` falls at once,
-       every register of the fast side returns to its reset value, taps are
-       zero. The clk_cfg side is not disturbed.
+       every register of the map (``IRQ_ENABLE`` included) returns to its reset
+       value, taps are zero. The clk_cfg side is not disturbed.
    * - ``rst_fast_n`` alone, during a register transfer
      - The handshake completes. The access takes effect before the reset,
        after it, or both. A read returns the register's value from before the
        reset or from after it, never another value.
    * - Transfer started during ``rst_fast_n`` or in the first cycle after it
-     - ``cfg_ack`` rises only after the fast side has left reset, and the access
-       takes effect on the registers out of reset.
+     - ``cfg_ack`` rises only after the fast side has left reset, and for a
+       transfer started during ``rst_fast_n`` at the latest 5 clk_cfg cycles
+       after ``rst_fast_n`` rises. The access takes effect on the registers out
+       of reset.
    * - ``rst_cfg_n`` alone, during a register transfer
      - ``cfg_ack`` falls within 2 clk_cfg cycles and the transfer is abandoned; its access may
        or may not have taken effect. Estimate and pass go on.
-   * - Transfer started in the first cycle after ``rst_cfg_n``
-     - The request is served once the clk_cfg side has left reset.
+   * - Transfer started during ``rst_cfg_n`` or in the first cycle after it
+     - The request is served once the clk_cfg side has left reset. With
+       ``rst_cfg_n`` rising in clk_cfg cycle 0, ``cfg_ack`` rises by cycle 9 if
+       the fast side is out of reset by then.
    * - Both resets together
      - Every register returns to its reset value.
    * - Stream samples during ``rst_fast_n``

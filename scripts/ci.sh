@@ -32,6 +32,7 @@ step model /usr/bin/python3 model/test_model.py
 for unit in tests/unit/*/run.sh; do
   step "unit_$(basename "$(dirname "$unit")")" bash "$unit"
 done
+step directed bash tests/directed/run.sh
 step four_state bash scripts/four_state.sh
 
 # SIGN-OFF OF THE SOURCES, BESIDE THE FLOW
