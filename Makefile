@@ -106,8 +106,12 @@ CTS_INPUTS = flow/cts.tcl flow/corners.tcl flow/repair.tcl flow/slack.tcl $(SDC)
 $(BUILD)/5_2_cts_setup.odb: $(BUILD)/5_1_scan.odb $(CTS_INPUTS)
 	$(call stage,FLOW_CORNERS=slow $(OPENROAD) flow/cts.tcl,5_2_cts_setup)
 
+# The hold margin covers 99% of the endpoints' loss of FF hold from the tree stage to
+# the routed database (run route-5); the routed ECO repairs the rest
+CTS_HOLD_MARGIN ?= 15
 $(BUILD)/5_2_cts_hold.odb: $(BUILD)/5_2_cts_setup.odb $(CTS_INPUTS)
 	$(call stage,FLOW_CORNERS=fast REPAIR_KIND=hold REPAIR_IN=5_2_cts_setup REPAIR_OUT=5_2_cts_hold \
+	  CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
 	  $(OPENROAD) flow/repair.tcl,5_2_cts_hold)
 
 $(BUILD)/5_2_cts.odb: $(BUILD)/5_2_cts_hold.odb $(CTS_INPUTS)
@@ -134,21 +138,28 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/5_2_cts.odb flow/groute.tcl flow/corners.tcl f
 $(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 	$(call stage,THREADS=$(THREADS) $(OPENROAD) flow/route.tcl,6_2_route)
 
-# ECO on the routed database in two sessions, each with SS and FF loaded: slew, setup and
-# hold with the functional constraints, then hold with the shift constraints and a fresh
-# route. The divider gates sit at the clk_fast root, so loading both corners does not mix
-# the divided clocks' latencies.
+# ECO on the routed database in three sessions: slew and setup at SS and hold at FF with
+# the functional constraints, one corner each, since with both loaded the divided clocks
+# take the slow latency at the fast corner too; then hold at SS and FF with the shift
+# constraints, which have one clock, and detailed routing of the nets that the three
+# sessions changed. Every session times the routed wires by the routed stage's SPEF,
+# extracted in a session of its own.
 ECO_HOLD_MARGIN ?= 10
 ECO_INPUTS = flow/eco.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc
 .PHONY: eco
 eco: $(BUILD)/6_3_eco.odb
-$(BUILD)/6_3_eco_func.odb: $(BUILD)/6_2_route.odb $(ECO_INPUTS)
-	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=func ECO_IN=6_2_route ECO_OUT=6_3_eco_func \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,6_3_eco_func)
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco_func.odb $(ECO_INPUTS)
-	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=6_3_eco_func ECO_OUT=6_3_eco \
-	  SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) THREADS=$(THREADS) \
-	  $(OPENROAD) flow/eco.tcl,6_3_eco)
+$(BUILD)/6_2_route.spef: $(BUILD)/6_2_route.odb flow/extract.tcl
+	$(call stage,FLOW_CORNERS=slow EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl,6_2_route_spef)
+$(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_2_route.odb $(BUILD)/6_2_route.spef $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=slow ECO_PHASE=setup ECO_IN=6_2_route ECO_OUT=6_3_eco_setup \
+	  ECO_SPEF=$(BUILD)/6_2_route.spef $(OPENROAD) flow/eco.tcl,6_3_eco_setup)
+$(BUILD)/6_3_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=fast ECO_PHASE=hold ECO_IN=6_3_eco_setup ECO_OUT=6_3_eco_hold \
+	  ECO_SPEF=$(BUILD)/6_2_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,6_3_eco_hold)
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco_hold.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=6_3_eco_hold ECO_OUT=6_3_eco \
+	  ECO_SPEF=$(BUILD)/6_2_route.spef SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,6_3_eco)
 
 # The final views come from the ECO's database, or from the router's with ROUTED=6_2_route
 ROUTED ?= 6_3_eco
@@ -215,7 +226,7 @@ $(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $
 # The whole run: every stage to GDS, the sign-off command on the final database, and the
 # project's own checks
 .PHONY: signoff
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds views
 	status=0; \
 	signoff run signoff/orxeq.toml --out build/signoff_full || status=1; \
 	$(MAKE) checks || status=1; \

@@ -1,14 +1,20 @@
-# ECO on the routed database, in two sessions with the slow and fast corners loaded:
-#   ECO_PHASE=func   slew, capacitance, setup and hold repair with the functional constraints
-#   ECO_PHASE=shift  hold repair with the shift constraints, then the block is routed again
-# A database with nothing to repair in either phase is passed on unchanged with its wires.
+# ECO on the routed database, in three sessions:
+#   ECO_PHASE=setup  slew, capacitance and setup repair at SS with the functional constraints
+#   ECO_PHASE=hold   hold repair at FF with the functional constraints
+#   ECO_PHASE=shift  hold repair at SS and FF with the shift constraints, then detailed routing
+#                    of the nets that any phase changed
+# The functional phases load one corner each, because with both loaded the divided clocks
+# take the slow latency up to their dividers at the fast corner too. Every phase times the
+# routed wires by the SPEF of the routed stage, extracted in a session of its own, because
+# extraction in this session rewrites the wires that the router keeps.
 source $::env(FLOW_DIR)/platform.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
 set phase $::env(ECO_PHASE)
 set in $::env(ECO_IN)
 set result $::env(ECO_OUT)
-if {$phase ni {func shift}} { error "ECO_PHASE is $phase, not func or shift" }
+set spef $::env(ECO_SPEF)
+if {$phase ni {setup hold shift}} { error "ECO_PHASE is $phase, not setup, hold or shift" }
 
 read_db $out/$in.odb
 set block [ord::get_db_block]
@@ -26,51 +32,137 @@ proc electrical_misses {} {
   return [regexp {VIOLATED} $text]
 }
 
+# Pins, masters and places of each signal net, to find the nets that the repair touched
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] { lappend items [$bterm getName] }
+    dict set signatures [$net getName] [lsort $items]
+  }
+  return $signatures
+}
+
+# Only new and resized cells are legalized, so the other cells keep their wires
+proc legalize_changed {masters_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+
+# Nets whose pins changed lose their wires and keep the guides of the incremental route
+proc touched_nets {before} {
+  set touched {}
+  dict for {name signature} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $signature} { lappend touched $name }
+  }
+  return $touched
+}
+
+proc destroy_wires {names} {
+  set destroyed 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+  }
+  return $destroyed
+}
+
 # PARASITICS
-# M8 and M9 have no resistance in the platform, which the extraction would stop on
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+# The incremental global route starts from the stored guides ahead of any repair, and the
+# routed nets take their extracted parasitics. Nets that the repair creates have pin loads
+# only, because the resizer stops on a global-route estimate mixed with a SPEF (EST-0104),
+# so setup is repaired with 5 ps to spare for their wires.
 proc load_parasitics {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
+  global_route -start_incremental
   foreach corner $::flow_corners { read_spef -corner $corner $spef }
 }
 
-if {$phase eq "func"} {
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+set_macro_extension 2
+
+# Nets touched by the earlier phases
+proc touched_before {} {
+  set file $::out/$::env(ECO_IN).nets
+  if {![file exists $file]} { return {} }
+  set list [open $file]
+  set names [split [string trim [read $list]] \n]
+  close $list
+  return $names
+}
+
+proc write_touched {names} {
+  set list [open $::out/$::result.nets w]
+  puts $list [join [lsort -unique [concat [touched_before] $names]] \n]
+  close $list
+}
+
+if {$phase in {setup hold}} {
   read_constraints
-  load_parasitics $out/${result}_before.spef
+  load_parasitics $spef
   slack_table $reports/${result}_before_$tag.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${result}_electrical_before.txt
+  set signatures [net_signatures]
+  set masters [cell_masters]
 
-  # The scan enable is held by case analysis at the scan stage, where buffer_ports passes
-  # it by, so it gets its port buffer here
-  set scan_enable [[$block findBTerm scan_en] getNet]
-  set port_only 1
-  foreach iterm [$scan_enable getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set port_only 0 }
+  if {$phase eq "setup"} {
+    # SETUP AND ELECTRICAL REPAIR
+    # The scan enable is held by case analysis at the scan stage, where buffer_ports
+    # passes it by, so it gets its port buffer here
+    remove_fillers
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set port_only 1
+    foreach iterm [$scan_enable getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set port_only 0 }
+    }
+    if {!$port_only || [llength [$scan_enable getITerms]] != 1} {
+      set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buffer \
+        -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMin] / 1000.0 + 1.0}]]
+    }
+    # The only scan flop that synthesis may use is SDFHx1, whose QN missed the slew limit on
+    # a few long nets in run route-5. The repair may size a scan flop up here.
+    unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -repair_tns 100
+    set_dont_use $dont_use
+  } else {
+    # HOLD REPAIR
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set_dont_use $dont_use
   }
-  set changes [expr {!$port_only || [llength [$scan_enable getITerms]] != 1}]
-  set changes [expr {$changes || [electrical_misses] || [hold_misses] || [sta::worst_slack_cmd max] < 0}]
-  if {!$changes} {
-    puts "eco func: nothing to repair at $tag"
-    write_db $out/$result.odb
-    exit
-  }
-
-  # FUNCTIONAL REPAIR
-  remove_fillers
-  set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buffer \
-    -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMin] / 1000.0 + 1.0}]]
-  # Repair with 20 ps of setup and slew to spare made the reroute worse in run route-4
-  # (-120.9 ps on the tap load enable), so the margins stay at those of route-3
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set_dont_use $dont_use
-  detailed_placement
+  legalize_changed $masters
   require_legal_placement ${result}
+  slack_table $reports/${result}_repair_$tag.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${result}_electrical_repair.txt
+
+  set touched [touched_nets $signatures]
+  puts "eco $phase: [llength $touched] nets touched, [destroy_wires $touched] wires destroyed"
+  global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
+  write_touched $touched
   write_db $out/$result.odb
   exit
 }
@@ -102,45 +194,27 @@ foreach iterm [$mux getITerms] {
   set_case_analysis [expr {[lindex $origin 1] ? 0 : 1}] [get_pins "u_clkrst.u_mux_cfg.u_mux/[[$iterm getMTerm] getName]"]
 }
 
-# A functional phase with nothing to repair left the fill and every wire in place
-set routed 0
-foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} { set routed 1; break }
-}
-if {$routed} {
-  load_parasitics $out/${result}_shift_before.spef
-} else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+load_parasitics $spef
 slack_table $reports/${result}_shift_before_$tag.txt
-if {$routed && ![hold_misses]} {
-  puts "eco shift: nothing to repair at $tag"
-  write_db $out/$result.odb
-  exit
-}
 
 # SHIFT REPAIR
-remove_fillers
+set signatures [net_signatures]
+set masters [cell_masters]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $dont_use
-detailed_placement
+legalize_changed $masters
+require_legal_placement ${result}
+slack_table $reports/${result}_shift_repair_$tag.txt
 
-# GLOBAL ROUTE
-# The router takes the wires it finds as obstacles and still routes every net that has a
-# guide, so rerouting only the touched nets left 1.9 million markers after its first pass
-# (run eco-1). Every signal wire is cleared and the block is routed again from a fresh
-# global route with the settings of the global route stage.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
-set_macro_extension 2
-global_route -congestion_iterations 100 -congestion_report_file $reports/${result}_congestion.rpt
+set touched [touched_nets $signatures]
+puts "eco shift: [llength $touched] nets touched, [destroy_wires $touched] wires destroyed"
+global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
+
+write_touched $touched
+set list [open $out/$result.nets]
+set touched [split [string trim [read $list]] \n]
+close $list
 
 # FILL
 # Each threshold flavor has its own implant layer, so each needs fill of its own flavor
@@ -153,10 +227,14 @@ global_connect
 require_legal_placement ${result}
 
 # DETAILED ROUTE
+# The router keeps the wires of every net it finds routed and routes the others
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: [llength $touched] nets touched over the three phases, $unrouted nets without wires"
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
 write_db $out/$result.odb
-
-# TIMING AFTER THE ROUND
-load_parasitics $out/${result}_after.spef
-slack_table $reports/${result}_shift_after_$tag.txt

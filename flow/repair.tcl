@@ -14,11 +14,11 @@ estimate_parasitics -placement
 
 # REPAIR
 # The platform's *xp* pattern bars the HB delay cells, which give hold the most delay for
-# their area. Hold repair alone may use them. Its 40 ps margin covers the routed clock
-# wires, which put some leaves 37 ps later than the placement estimate in run route-1.
+# their area. Hold repair alone may use them. The margin is the hold that an endpoint
+# loses at FF from this stage to the routed database, derived in the record of run route-5.
 if {$kind eq "hold"} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 40
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 } else {
   # Hold buffers stay, so no buffer is removed here
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100

@@ -3,17 +3,23 @@
 # session also writes the abstract and the constraints.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow fast typical
+SHIFT_CORNERS = slow fast
+SHIFT_SDC = constraints/shift.sdc
 VIEW_INPUTS = $(BUILD)/6_final.odb flow/views.tcl flow/corners.tcl flow/platform.tcl $(SDC)
+MODELS = $(foreach corner,$(VIEW_CORNERS),orxeq_$(corner).lib) $(foreach corner,$(SHIFT_CORNERS),orxeq_shift_$(corner).lib)
 
 .PHONY: views
-views: $(addprefix $(VIEWS)/,orxeq.lef orxeq.sdc orxeq.v orxeq.spef orxeq.gds summary.txt) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/orxeq_$(corner).lib)
+views: $(addprefix $(VIEWS)/,orxeq.lef orxeq.sdc orxeq.v orxeq.spef orxeq.gds summary.txt $(MODELS))
 
 $(VIEWS)/orxeq_slow.lib $(VIEWS)/orxeq.lef $(VIEWS)/orxeq.sdc &: $(VIEW_INPUTS)
 	$(call stage,FLOW_CORNERS=slow WRITE_ABSTRACT=1 $(OPENROAD) flow/views.tcl,7_views_slow)
 
 $(VIEWS)/orxeq_%.lib: $(VIEW_INPUTS)
 	$(call stage,FLOW_CORNERS=$* $(OPENROAD) flow/views.tcl,7_views_$*)
+
+# Scan shift models at SS and FF, from the shift constraints
+$(VIEWS)/orxeq_shift_%.lib: $(VIEW_INPUTS) $(SHIFT_SDC)
+	$(call stage,FLOW_CORNERS=$* VIEW_MODE=shift SDC_FILE=$(SHIFT_SDC) $(OPENROAD) flow/views.tcl,7_views_shift_$*)
 
 # The final stage writes the netlist without fill and decaps, and the SPEF, beside its database
 $(VIEWS)/orxeq.v: $(BUILD)/6_final.odb
@@ -28,5 +34,28 @@ $(VIEWS)/orxeq.gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/summary.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/orxeq_$(corner).lib)
-	cat $(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/views_$(corner).txt) > $@
+$(VIEWS)/summary.txt: $(addprefix $(VIEWS)/,$(MODELS))
+	cat $(foreach model,$(MODELS),$(BUILD)/reports/views_$(model:orxeq_%.lib=%).txt) > $@
+
+# MODEL CHECK
+# Each model at SS and FF is timed at the ports and compared with flat timing of the final
+# database. CHECK_MODELS_DIR points the check at other copies of the models.
+CHECK_MODELS_DIR ?= $(VIEWS)
+CHECK_MODEL_TAGS ?= slow fast shift_slow shift_fast
+CHECKED_MODELS = $(foreach tag,$(CHECK_MODEL_TAGS),$(CHECK_MODELS_DIR)/orxeq_$(tag).lib)
+
+.PHONY: check-models
+check-models: $(CHECKED_MODELS) $(BUILD)/6_final.odb scripts/check_models.tcl
+	CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef CHECK_MODELS_DIR=$(CHECK_MODELS_DIR) \
+	  CHECK_MODEL_TAGS="$(CHECK_MODEL_TAGS)" CHECK_WORK=$(BUILD)/checks/models FLOW_HOME=$(FLOW_HOME) \
+	  THREADS=$(THREADS) tclsh scripts/check_models.tcl
+
+# COMMITTED VIEWS
+# The abstract and the models that integration reads are kept in views/, where sign-off
+# compares them with the rebuilt ones
+COMMITTED_VIEWS = orxeq.lef $(MODELS)
+
+.PHONY: commit-views
+commit-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	for view in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$view views/$$view; done

@@ -3,6 +3,9 @@ set out $::env(OUT_DIR)
 set views $out/views
 file mkdir $views $out/reports
 
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode ni {func shift}} { error "VIEW_MODE is $mode, not func or shift" }
+
 read_db $out/6_final.odb
 source $::env(FLOW_DIR)/corners.tcl
 # With several corners loaded the fast model takes the slow clock-to-output
@@ -10,6 +13,7 @@ if {[llength $::flow_corners] != 1} {
   error "a timing model needs exactly one corner in FLOW_CORNERS, not '$::flow_corners'"
 }
 set corner [lindex $::flow_corners 0]
+set tag [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 
 # CONSTRAINTS
 # The constraints drive every input with a BUFx4, the clock ports as well, and
@@ -19,16 +23,46 @@ set held_drives {}
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} { lappend ::held_drives $args }
 set ::clock_tree_built 1
-read_constraints
+read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so
+# with test_mode at its case value the clk_div2 and clk_div4 chains get no arcs in the
+# shift model. test_mode is left free and the clk_cfg mux's select pins take its value.
+if {$mode eq "shift"} {
+  proc source_port {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 40} {incr depth} {
+      if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $inverted] }
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return "" }
+      if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+
+  unset_case_analysis [get_ports test_mode]
+  set selects 0
+  foreach iterm [[[ord::get_db_block] findInst u_clkrst.u_mux_cfg.u_mux] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [source_port [$iterm getNet]] port inverted
+    if {$port ne "test_mode"} continue
+    set_case_analysis [expr {$inverted ? 0 : 1}] [get_pins "u_clkrst.u_mux_cfg.u_mux/[[$iterm getMTerm] getName]"]
+    incr selects
+  }
+  if {$selects != 2} { error "found $selects select pins of the clk_cfg mux driven by test_mode, not 2" }
+}
+check_constraints
 
 # The extraction has a single process corner, so its SPEF serves every library corner
 read_spef $out/6_final.spef
 
 # TIMING MODEL
-set model $views/orxeq_$corner.lib
-write_timing_model -library_name orxeq_$corner -cell_name orxeq $model
+set model $views/orxeq_$tag.lib
+write_timing_model -library_name orxeq_$tag -cell_name orxeq $model
 
 # SUMMARY
 # Delay at the output load of the constraints, by linear interpolation in the load index
@@ -42,9 +76,9 @@ proc at_load {index values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# {kind clock} -> list of {value port}, read from the written model. The scan ports are
-# left out because their budgets in func are nominal.
-proc model_figures {file load} {
+# {kind clock} -> list of {value port}, read from the written model. In func the scan ports
+# are left out because their budgets there are nominal.
+proc model_figures {file load skipped} {
   set kinds {rising_edge out falling_edge out setup_rising setup setup_falling setup
     hold_rising hold hold_falling hold min_clock_tree_path insertion max_clock_tree_path insertion}
   set figures {}
@@ -66,7 +100,7 @@ proc model_figures {file load} {
     if {![regexp {values\("([^"]+)"\)} $line -> numbers]} continue
     if {$table ni {cell_rise cell_fall rise_constraint fall_constraint}} continue
     if {![dict exists $kinds $type]} continue
-    if {[string match scan_* $port]} continue
+    if {[string match $skipped $port]} continue
     set value [at_load $index [split [string map {" " ""} $numbers] ,] $load]
     dict lappend figures [list [dict get $kinds $type] $related] [list $value $port]
   }
@@ -82,10 +116,16 @@ proc extreme {figures kind clock side} {
 }
 
 set load 10 ;# fF, as in the constraints
-set figures [model_figures $model $load]
+if {$mode eq "func"} {
+  set figures [model_figures $model $load scan_*]
+  set title "$corner corner, times in ps, clock to output at $load fF, scan ports left out"
+} else {
+  set figures [model_figures $model $load ""]
+  set title "$corner corner in shift, times in ps, clock to output at $load fF"
+}
 set clocks [lsort -unique [lmap key [dict keys $figures] { lindex $key 1 }]]
-set summary [open $out/reports/views_$corner.txt w]
-puts $summary "$corner corner, times in ps, clock to output at $load fF, scan ports left out\n"
+set summary [open $out/reports/views_$tag.txt w]
+puts $summary "$title\n"
 puts $summary [format "%-26s" ""][join [lmap clock $clocks { format %-24s $clock }] ""]
 foreach {label kind side} {
   "insertion, min" insertion min
@@ -99,12 +139,12 @@ foreach {label kind side} {
 }
 puts $summary ""
 close $summary
-puts [exec cat $out/reports/views_$corner.txt]
+puts [exec cat $out/reports/views_$tag.txt]
 
 # ABSTRACT AND CONSTRAINTS
 # Every layer that holds a shape is blocked over the whole block, so the chip does not
 # route through the gaps between the block's own wires
-if {[info exists ::env(WRITE_ABSTRACT)] && $::env(WRITE_ABSTRACT)} {
+if {$mode eq "func" && [info exists ::env(WRITE_ABSTRACT)] && $::env(WRITE_ABSTRACT)} {
   write_abstract_lef -bloat_occupied_layers $views/orxeq.lef
 
   # The SDC keeps the driving cells. write_sdc gives ps and fF without naming them, so
