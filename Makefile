@@ -91,12 +91,13 @@ ci:
 	bash scripts/ci.sh
 
 # LAYOUT PICTURE
-# The committed picture in doc/images comes from this rule
-PICTURE_ODB ?= $(BUILD)/4_place.odb
+# The committed picture in doc/images comes from this rule. Highlights need the GUI, which
+# runs without a display here.
+PICTURE_ODB ?= $(BUILD)/6_final.odb
 .PHONY: picture
 picture: $(PICTURE_ODB) scripts/layout_picture.tcl
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(BUILD)/reports/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_picture.tcl
+	  openroad -gui -no_splash -exit scripts/layout_picture.tcl
 	convert $(BUILD)/reports/layout.png -colors 32 doc/images/orxeq_layout.png
 
 # Tree and setup at SS, hold at FF, then setup again at SS, each with one corner loaded.

@@ -1,33 +1,141 @@
-Integration notes
-=================
+ORXEQ integration notes
+=======================
 
-These notes are for the chip team that places ``orxeq`` in the radio unit SoC.
-The port list, the register map and every outcome at the ports are in the ORXEQ
-interface specification.
+``orxeq`` is the observation-path inverse equalizer of the radio unit SoC. It is
+one flat ASAP7 block of about 50,000 cells and 11 SRAM macros, timed for
+1.125 GHz at SS 0.63 V 100 C with 5% OCV, with a functional mode and a scan
+shift mode. These notes are for the chip team that places it. The port list,
+the register map and every outcome at the ports are in the ORXEQ interface
+specification.
+
+The tables of pins, clock latency and scan chains are generated from a build,
+and each names the run it comes from. The tables in this version come from run
+route-5, a build before the release, and will be regenerated from the release
+build (see Hand-off views).
+
+Outline and pins
+----------------
+
+The die is 201.312 × 127.44 µm (25,655 µm²) and the core 196.992 × 123.12 µm,
+inset by 2.16 µm on every side. Coordinates below are in µm from the lower left
+corner of the die.
+
+- Both input streams enter on the west edge, the reference in the north half and
+  the observation in the south half.
+- The equalized output leaves on the east edge, below the keep-out.
+- The south edge holds the test pins at its west end, the clocks and resets in
+  the middle and the register port east of them.
+- The north edge has no pins.
+
+Signal pins are on M4 on the east and west edges and on M5 on the south edge.
+Signals route on M1 to M7 only. M8 and M9 carry the power grid, with the VDD and
+VSS pins on M9.
+
+.. include:: generated/pins.rst
+
+The abstract obstructs every metal layer up to M9 over the outline, so the chip
+can route over the block only above M9.
+
+Keep-out for the monitor
+------------------------
+
+The northeast corner of the core is a square keep-out for the radio unit's
+process and temperature monitor. Its side is a quarter of the core height,
+30.78 µm, and it spans x = 168.372 to 199.152 and y = 94.500 to 125.280, flush
+with the north and east edges of the core (flow/floorplan.tcl).
+
+The square holds no cells and no metal below M6. The floorplan places a
+placement blockage and routing obstructions on M1 to M5 over it, and cuts the
+rows short of it, the row just below included, so that neither tap cells nor
+row rails enter. The M5 power straps stop at its edge. The M6 and M7 straps and
+the M8 and M9 grid cross it. The final layout of run route-5 has no cell, wire
+or via below M6 in the square, and only VDD and VSS straps cross it on M6 to
+M9.
+
+Note that the abstract obstructs the square on every layer, like the rest of the
+outline. The chip must open it on the layers the monitor uses, in its own copy
+of the abstract, before the monitor is placed.
 
 Clocks
 ------
 
-- ``clk_fast`` comes from the converter clock tree at 1,125 MHz. The block
-  divides it by two and four with clock gates at its own root, so no divided
-  clock enters or leaves the block.
-- ``clk_cfg`` is 100 MHz from the control subsystem and asynchronous to
-  ``clk_fast``. Every crossing inside is synchronized.
-- In scan shift the 100 MHz test clock comes in on ``clk_fast`` with
-  ``test_mode`` high, which opens every clock gate and replaces ``clk_cfg`` by
-  ``clk_fast``.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Notes
+   * - clk_fast
+     - port ``clk_fast``
+     - 1,125 MHz (888.889 ps)
+     - from the converter clock tree
+   * - clk_div2, clk_div4
+     - clock gates ``u_clkrst/u_gate_div2`` and ``u_gate_div4``
+     - 562.5 MHz, 281.25 MHz
+     - generated inside, not at a port
+   * - clk_cfg
+     - port ``clk_cfg``
+     - 100 MHz
+     - from the control subsystem, asynchronous to clk_fast
+   * - clk_scan
+     - port ``clk_fast``, shift mode only
+     - 100 MHz
+     - see Scan test
+
+The block divides clk_fast by two and four with clock gates at its own root, so
+no divided clock enters or leaves the block. Every crossing between clk_cfg and
+the fast clocks is synchronized inside.
+
+The timing models fold the insertion delay into their arcs, and the chip must
+balance its clock tree against the insertion delays below. A chip register that
+exchanges data with ``ref_*``, ``obs_*``, ``eq_*`` or ``cfg_*`` should see its
+clock about as late as the chip's latency to the clock port plus the insertion
+given for that port. The summary of the views gives one range for each clock
+port and no separate figure for the SRAM clock pins, which sit on clk_div2 and
+clk_div4 behind the divider gates.
+
+.. include:: generated/latency.rst
+
+Inside the block the insertion delay at SS is held to 350 ps for clk_fast and
+420 ps for the divided clocks, with at most 80 ps of skew within each clock and
+across registers that exchange data (ORXEQ specification, Timing budgets).
 
 Resets
 ------
 
-- ``rst_fast_n`` and ``rst_cfg_n`` are asserted asynchronously and released
-  through synchronizers inside. The minimum lengths are 8 clk_fast cycles and 3
-  clk_cfg cycles.
-- At power-up both resets must be asserted, and ``rst_cfg_n`` must be low no
-  later than ``rst_fast_n`` is released. The fast side takes no register
-  request while the clk_cfg side is in reset.
-- Each reset may be applied alone later, with the outcomes that the interface
-  specification gives.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Minimum length
+     - Release
+   * - ``rst_fast_n``
+     - clk_fast, clk_div2, clk_div4
+     - 8 clk_fast cycles
+     - fourth clk_fast edge after the port rises
+   * - ``rst_cfg_n``
+     - clk_cfg
+     - 3 clk_cfg cycles
+     - fourth clk_cfg edge after the port rises
+
+Both resets are active low, asserted asynchronously and released through
+three-stage synchronizers inside. The unit flops take the reset synchronously,
+because the ASAP7 scan flops have no reset pin. The minimum lengths are
+therefore counted with the clock running. The chip may release either reset at
+any time relative to the clocks.
+
+At power-up both resets must be asserted, and ``rst_cfg_n`` must be low no later
+than ``rst_fast_n`` is released. The fast side then never takes the undefined
+request of a clk_cfg side that is not yet reset.
+
+Each reset may later be applied alone. ``rst_fast_n`` alone aborts an estimate
+or pass, drops ``eq_tvalid`` and returns every register of the map to its reset
+value.
+``rst_cfg_n`` alone abandons a register transfer in progress and leaves the
+estimate and the pass running. The ORXEQ interface specification (Resets) gives
+every outcome. In test mode the synchronizers are bypassed.
 
 Timing at the boundary
 ----------------------
@@ -37,10 +145,10 @@ Timing at the boundary
 
    * - Ports
      - Clock
-     - Budget inside the block (func)
+     - Budget inside the block, or state (func)
    * - ``ref_*``
      - clk_fast
-     - input delay 400 ps from the mean clock arrival
+     - input delay 400 ps
    * - ``obs_*``
      - clk_fast
      - input delay 480 ps
@@ -50,80 +158,234 @@ Timing at the boundary
    * - ``cfg_*``
      - clk_cfg
      - 5 ns in and out
-   * - ``scan_*``, ``test_mode``, ``scan_en``
-     - clk_scan
-     - 3 ns in and out in shift
+   * - ``rst_fast_n``, ``rst_cfg_n``
+     - asynchronous
+     - at most 888.889 ps from the port to the synchronizer, no hold relation
+   * - ``scan_*``
+     - clk_fast (``scan_out[15]`` on clk_cfg)
+     - nominal 100 ps in and out, since the ports carry no function in func
+   * - ``test_mode``, ``scan_en``
+     - static
+     - held low in functional operation
 
 Port delays are counted from the mean clock arrival at the registers behind the
 ports. Inputs are driven by a BUFx4 and outputs load 10 fF in the block's
-constraints.
+constraints (``constraints/func.sdc``). The budgets of the shift mode are under
+Scan test.
 
-Floorplan
+Power grid
+----------
+
+The block's grid is set in flow/pdn.tcl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Offset from the core edge
+   * - M1, M2
+     - horizontal, on the rows
+     - 0.018 µm
+     - 0.54 µm
+     - 0
+   * - M5
+     - vertical
+     - 0.12 µm
+     - 10.8 µm (2.16 µm over the SRAMs)
+     - 0.300 µm
+   * - M6
+     - horizontal
+     - 0.288 µm
+     - 10.8 µm
+     - 0.513 µm
+   * - M7
+     - vertical
+     - 0.544 µm
+     - 10.8 µm
+     - 1.0 µm
+   * - M8
+     - horizontal
+     - 1.6 µm
+     - 21.6 µm
+     - 2.0 µm
+   * - M9
+     - vertical
+     - 1.6 µm
+     - 21.6 µm
+     - 2.0 µm
+
+On M8 and M9 each VDD strap runs 1.6 µm from a VSS strap. The M9 straps are the
+block's VDD and VSS pins, and they are the only connection points for the chip.
+Their positions are in the supply pin table under Outline and pins. M8 is
+internal and joins M9 through via arrays at every crossing. The abstract
+obstructs M9 around the straps up to the outline, so the chip connects to them
+from above, on the Pad layer through V9. The dense M5 straps over each SRAM
+reach the macro rails on M4.
+
+IR drop and power
+-----------------
+
+Sign-off computes the static drop inside the block with each net fed at its M9
+pins as an ideal supply, at the power of the testbench's workload at the typical
+corner in func. The limit is 3% per rail, 21 mV of the 0.70 V supply. The
+block's figure is in the README's targets table (sign-off ``ir``).
+
+The drop of the chip grid down to the M9 pins adds to the drop inside the
+block. To hold the cells of the block within 3%, the chip grid may drop on each
+rail no more than 3% less the block's figure.
+
+The power on the workload is in the same table. Sign-off ``power`` runs the
+workload on the final netlist at TT and adds each SRAM at its stated figure,
+3.5 mW for a 256x64 macro and 2.0 mW for each other macro. The SRAM macros have
+a single Liberty view, used at every corner, and their power is a stated figure,
+so the power and the IR drop computed from it are estimates. The block's own
+timing at SS and FF rests on the same typical SRAM view.
+
+SRAM macros
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Contents
+   * - ``u_capture.u_cap_ref0.u_macro``
+     - fakeram_256x64
+     - reference capture, samples 0 to 511
+   * - ``u_capture.u_cap_ref1.u_macro``
+     - fakeram_256x64
+     - reference capture, samples 512 to 1,023
+   * - ``u_capture.u_cap_obs0.u_macro``
+     - fakeram_256x64
+     - observation capture, samples 0 to 511
+   * - ``u_capture.u_cap_obs1.u_macro``
+     - fakeram_256x64
+     - observation capture, samples 512 to 1,023
+   * - ``u_spectral.u_xspec.u_macro``
+     - fakeram_256x64
+     - cross-spectrum sums
+   * - ``u_spectral.u_fft_bank0.u_macro``
+     - fakeram7_128x64
+     - FFT bank 0
+   * - ``u_spectral.u_fft_bank1.u_macro``
+     - fakeram7_128x64
+     - FFT bank 1
+   * - ``u_solver.u_ws0.u_macro``
+     - fakeram7_128x64
+     - solver workspace, lags
+   * - ``u_solver.u_ws1.u_macro``
+     - fakeram7_128x64
+     - solver workspace, predictor and taps
+   * - ``u_spectral.u_pspec.u_macro``
+     - fakeram7_256x32
+     - power-spectrum sums
+   * - ``u_spectral.u_refspec.u_macro``
+     - fakeram7_256x32
+     - reference spectrum
+
+The SRAMs are black boxes in the block's GDS. It references the cells
+``fakeram_256x64``, ``fakeram7_128x64`` and ``fakeram7_256x32`` by name and holds
+no layout for them, as the GDS of run route-5 shows (11 references, no
+definition). The chip must merge the SRAM layouts of these three cells into its
+stream before DRC and LVS.
+
+Scan test
 ---------
 
-- Both input streams enter on the west edge, reference in the north half and
-  observation in the south half.
-- The equalized output leaves on the east edge below the keep-out.
-- The register port and the clock, reset and test pins are on the south edge.
-- The northeast corner is a square keep-out a quarter of the core height on a
-  side (30.8 µm) for the process and temperature monitor. It holds no cells and
-  no metal below M6.
-- Signals route on M1 to M7 only. M8 and M9 carry the block's power grid, with
-  its VDD and VSS pins on M9.
+In scan shift ``test_mode`` is high. It opens every clock gate, switches the
+clk_cfg mux to clk_fast and bypasses the reset synchronizers. The 100 MHz test
+clock (clk_scan, 10 ns) comes in on ``clk_fast``, and clk_cfg is replaced inside,
+so the ``clk_cfg`` port is not used and is held. ``scan_en`` high shifts the
+chains, and ``scan_en`` low takes a capture cycle, in which the clk_cfg and
+clk_fast registers share one clk_scan edge.
 
-Power
------
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one
+functional clock domain and stitched by location after placement. The order of
+the flops in every chain, from the scan input, is in
+``reports/scan_chains.txt`` of the build. That list comes with the build, not
+with the hand-off views.
 
-The static drop inside the block is budgeted at 3% per rail with each 256x64
-SRAM at 3.5 mW and each other SRAM at 2.0 mW. The chip grid above the block's M9
-pins is budgeted by integration, and its drop adds to the block's own.
+.. include:: generated/scan.rst
+
+In shift every port, the resets and the idle ``clk_cfg`` included, has a budget
+of 3 ns in and out against clk_scan, with the same drivers and loads as in func
+(``constraints/shift.sdc``). ``scan_en`` is left free, so that both the shift
+and the capture paths are timed. The clk_cfg tree is balanced against the mean
+clk_fast register arrival at SS in test mode, and the clk_fast insertion in
+shift is given in the latency table above.
 
 Hand-off views
 --------------
 
-The views of the routed block are built by ``make views`` into
-``build/orxeq/views/`` from the final database and GDS. They are never
-committed. Their state is in the README.
+``make views`` writes the views of the routed block into
+``build/orxeq/views/`` from the final database and GDS. ``make commit-views``
+copies the abstract and the five timing models into ``views/`` at the root of
+the repository, and sign-off's ``rebuilt`` check compares the committed copies
+with the views rebuilt from the final database. Integration reads the committed
+abstract and models, and takes the other views from the release build.
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Committed in ``views/``
      - Contents
    * - ``orxeq.lef``
-     - Abstract with the 223 signal pins on M4 and M5 and VDD and VSS on M9.
-       Every layer from M1 to M9 is blocked over the outline except a 0.45 µm
-       strip along the north edge, where the block has no shapes.
+     - yes
+     - abstract with the signal pins on M4 and M5 and VDD and VSS on M9
    * - ``orxeq_slow.lib``, ``orxeq_fast.lib``, ``orxeq_typical.lib``
-     - Timing models of the functional mode, one per corner
+     - yes
+     - timing models of the functional mode, one per corner
+   * - ``orxeq_shift_slow.lib``, ``orxeq_shift_fast.lib``
+     - yes
+     - timing models of scan shift at SS and FF, from ``constraints/shift.sdc``
    * - ``orxeq.v``
-     - Routed netlist without fill and decap cells
+     - no
+     - routed netlist without fill and decap cells
    * - ``orxeq.spef``
-     - Parasitics of the routed block, used at every corner
+     - no
+     - parasitics of the routed block, used at every corner
    * - ``orxeq.sdc``
-     - Functional constraints as the flow reads them at SS, in ps and fF
+     - no
+     - functional constraints as the flow reads them at SS, in ps and fF
    * - ``orxeq.gds``
-     - Layout, with the SRAM macros as black boxes
+     - no
+     - layout, with the SRAM macros as black boxes
    * - ``summary.txt``
-     - Insertion delay, clock-to-output, setup and hold of each model
+     - no
+     - insertion delay, clock-to-output, setup and hold of each model
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Cell libraries
-     - Model
+     - Models
    * - slow
      - SS, 0.63 V, 100 C
-     - ``orxeq_slow.lib``
+     - ``orxeq_slow.lib``, ``orxeq_shift_slow.lib``
    * - fast
      - FF, 0.77 V, 0 C
-     - ``orxeq_fast.lib``
+     - ``orxeq_fast.lib``, ``orxeq_shift_fast.lib``
    * - typical
      - TT, 0.70 V, 25 C
      - ``orxeq_typical.lib``
 
-The SRAM macros have a single view, which is used at every corner.
+The generated tables in these notes are rewritten from a build by::
+
+    python3 scripts/integration_tables.py --build build/orxeq --run NAME
+
+The script reads ``views/orxeq.lef``, ``views/summary.txt`` and
+``reports/scan_chains.txt`` of the build (``--scan-chains`` names another chain
+list) and writes ``doc/generated/``. It stops with an error, and writes nothing,
+on a missing file or a line it cannot read.
+
+Timing models
+-------------
 
 Each model is written in an OpenROAD session that has only its own corner
 loaded, with the routed parasitics and propagated clocks. With several corners
@@ -132,10 +394,29 @@ at the chip level. The arcs count from the ``clk_fast`` and ``clk_cfg`` ports
 and include the insertion delay. The driving cells of the block's constraints
 are left out of the models, so the chip's own drivers on the clock ports are
 counted once. The models carry neither the block's derates nor its clock
-uncertainty, which the chip applies with its own.
+uncertainty, which the chip applies with its own. VDD and VSS appear as inputs
+without arcs.
 
-Note that the models have no arcs on ``scan_in[14:9]`` and ``scan_out[14:9]``,
-the chains of ``clk_div2`` and ``clk_div4``, because a generated clock inside
-the block has no port to refer to. Scan shift is timed with
-``constraints/shift.sdc`` on the netlist and SPEF, and has no model.
-VDD and VSS appear as inputs without arcs in the Liberty files.
+The functional models have no arcs on ``scan_in[14:9]`` and ``scan_out[14:9]``,
+the chains of clk_div2 and clk_div4, nor on the paths from the reset ports into
+the divided domains, because a clock generated inside the block has no port to
+refer to. Those scan ports carry no function in func. The shift models have arcs
+on every chain, since test_mode is left free in their sessions and clk_scan
+reaches every register.
+
+Known limitation of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are optimistic on hold at the block's outputs. ``write_timing_model``
+writes one clock-to-output table for each output, taken from the late arrival,
+so the earliest change at an output comes later in the model than in the block.
+The model check (``make check-models``) times each model at the ports against
+flat timing of the final database. On run route-5 it found the hold slack at
+the outputs 5 to 26 ps better in the models than in flat timing, at most 25.9 ps
+at SS (``eq_tvalid``) and 12.8 ps at FF (``scan_out[11]`` in shift). Setup at
+every port and hold at the inputs agree within the check's 5 ps tolerance.
+
+The chip must keep that margin on hold at every output of the block, 25.9 ps at
+SS and 12.8 ps at FF, for example as extra hold uncertainty on the paths that
+start at the block. The model check of the release build gives the figures that
+apply to the release.
