@@ -145,7 +145,9 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 # constraints, which have one clock, and detailed routing of the nets that the three
 # sessions changed. Every session times the routed wires by the routed stage's SPEF,
 # extracted in a session of its own.
-ECO_HOLD_MARGIN ?= 10
+# The hold sessions repair to 20 ps, because run route-6 lost 9.2 ps of FF hold on a scan
+# input between the repair (+10.0 ps) and the routed database (+0.8 ps)
+ECO_HOLD_MARGIN ?= 20
 ECO_INPUTS = flow/eco.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc
 .PHONY: eco
 eco: $(BUILD)/6_3_eco.odb
@@ -224,12 +226,12 @@ $(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $
 	$(call stage,FLOW_CORNERS=slow STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)
 
 # SIGN-OFF
-# The whole run: every stage to GDS, the sign-off command on the final database, and the
-# project's own checks
+# The whole run: every stage to GDS, the sign-off command on the final database with its
+# figures recorded in runs/signoff.csv, and the project's own checks
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds views
 	status=0; \
-	signoff run signoff/orxeq.toml --out build/signoff_full || status=1; \
+	signoff run signoff/orxeq.toml --record --out build/signoff_full || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 include flow/views.mk

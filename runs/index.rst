@@ -109,3 +109,23 @@ routing stages.
      - 0
      - 13,854 (design area)
      - :doc:`signoff`
+   * - route-5
+     - tap copy from the registered frame end, flow of b0c5865 without the scan flop sizing
+     - final after the three-session ECO, flow extraction
+     - +6.0 (clk_fast, SS, flow extraction)
+     - 0
+     - +6.0 (clk_div2, FF, flow extraction)
+     - 0
+     - 0
+     - 13,835 (design area)
+     - :doc:`eco`
+   * - route-6
+     - as route-5, tree-stage hold margin 15 ps, scan flop sizing (flow of b0c5865)
+     - final after the ECO, flow extraction, sign-off run
+     - +6.4 (clk_fast, SS, flow extraction)
+     - 0
+     - +0.8 (clk_fast, FF, flow extraction)
+     - 0
+     - 0
+     - 13,305 (design area)
+     - :doc:`eco`
