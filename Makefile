@@ -145,9 +145,9 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 # constraints, which have one clock, and detailed routing of the nets that the three
 # sessions changed. Every session times the routed wires by the routed stage's SPEF,
 # extracted in a session of its own.
-# The hold sessions repair to 20 ps, because run route-6 lost 9.2 ps of FF hold on a scan
-# input between the repair (+10.0 ps) and the routed database (+0.8 ps)
-ECO_HOLD_MARGIN ?= 20
+# The hold sessions repair to 10 ps. With 20 ps, run release-1 put 1,835 hold buffers into
+# the routed block at FF, since the tree stage leaves many endpoints at 15 to 20 ps.
+ECO_HOLD_MARGIN ?= 10
 ECO_INPUTS = flow/eco.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc
 .PHONY: eco
 eco: $(BUILD)/6_3_eco.odb
@@ -159,10 +159,28 @@ $(BUILD)/6_3_eco_setup.odb: $(BUILD)/6_2_route.odb $(BUILD)/6_2_route.spef $(ECO
 $(BUILD)/6_3_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb $(ECO_INPUTS)
 	$(call stage,FLOW_CORNERS=fast ECO_PHASE=hold ECO_IN=6_3_eco_setup ECO_OUT=6_3_eco_hold \
 	  ECO_SPEF=$(BUILD)/6_2_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,6_3_eco_hold)
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco_hold.odb $(ECO_INPUTS)
-	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=6_3_eco_hold ECO_OUT=6_3_eco \
+$(BUILD)/6_3_eco_shift.odb: $(BUILD)/6_3_eco_hold.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=6_3_eco_hold ECO_OUT=6_3_eco_shift \
 	  ECO_SPEF=$(BUILD)/6_2_route.spef SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,6_3_eco)
+	  $(OPENROAD) flow/eco.tcl,6_3_eco_shift)
+
+# A session that stops on a pin without access point leaves 6_3_eco_retry.odb, with that
+# pin's net unrouted, for the next attempt
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco_shift.odb flow/eco.tcl
+	@in=6_3_eco_shift; \
+	for attempt in 1 2 3; do \
+	  rm -f $(BUILD)/6_3_eco_retry.odb; \
+	  $(MAKE) --no-print-directory eco-route ECO_ROUTE_IN=$$in ECO_ATTEMPT=$$attempt && exit 0; \
+	  [ -f $(BUILD)/6_3_eco_retry.odb ] || exit 1; \
+	  mv $(BUILD)/6_3_eco_retry.odb $(BUILD)/6_3_eco_retry_$$attempt.odb; \
+	  mv $(BUILD)/6_3_eco_retry.nets $(BUILD)/6_3_eco_retry_$$attempt.nets; \
+	  in=6_3_eco_retry_$$attempt; \
+	done; exit 1
+
+.PHONY: eco-route
+eco-route:
+	$(call stage,ECO_PHASE=route ECO_IN=$(ECO_ROUTE_IN) ECO_OUT=6_3_eco ECO_RETRY=6_3_eco_retry \
+	  ECO_SPEF=$(BUILD)/6_2_route.spef THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,6_3_eco_route_$(ECO_ATTEMPT))
 
 # The final views come from the ECO's database, or from the router's with ROUTED=6_2_route
 ROUTED ?= 6_3_eco

@@ -1,8 +1,8 @@
 # ECO on the routed database, in three sessions:
 #   ECO_PHASE=setup  slew, capacitance and setup repair at SS with the functional constraints
 #   ECO_PHASE=hold   hold repair at FF with the functional constraints
-#   ECO_PHASE=shift  hold repair at SS and FF with the shift constraints, then detailed routing
-#                    of the nets that any phase changed
+#   ECO_PHASE=shift  hold repair at SS and FF with the shift constraints, and fill
+#   ECO_PHASE=route  detailed routing of the nets that any phase changed
 # The functional phases load one corner each, because with both loaded the divided clocks
 # take the slow latency up to their dividers at the fast corner too. Every phase times the
 # routed wires by the SPEF of the routed stage, extracted in a session of its own, because
@@ -14,10 +14,54 @@ set phase $::env(ECO_PHASE)
 set in $::env(ECO_IN)
 set result $::env(ECO_OUT)
 set spef $::env(ECO_SPEF)
-if {$phase ni {setup hold shift}} { error "ECO_PHASE is $phase, not setup, hold or shift" }
+if {$phase ni {setup hold shift route}} { error "ECO_PHASE is $phase, not setup, hold, shift or route" }
 
 read_db $out/$in.odb
 set block [ord::get_db_block]
+
+# DETAILED ROUTE
+# The router keeps the wires of every net it finds routed and routes the others. It can
+# stop with DRT-1231 on a pin of an untouched net whose access the new cells took. That
+# net then loses its wires too, and the make rule runs this session again on the result.
+if {$phase eq "route"} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco route: $unrouted nets without wires"
+  set_thread_count $::env(THREADS)
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    write_db $out/$result.odb
+    exit
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins]} { error $message }
+  set list [open $out/$in.nets]
+  set touched [split [string trim [read $list]] \n]
+  close $list
+  foreach {-> pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name terminal
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    if {$inst eq "NULL"} { error "no instance for the pin $pin" }
+    set net [[$inst findITerm $terminal] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend touched [$net getName]
+    puts "eco route: no access point at $pin, the wires of [$net getName] are destroyed"
+  }
+  set list [open $out/$::env(ECO_RETRY).nets w]
+  puts $list [join [lsort -unique $touched] \n]
+  close $list
+  write_db $out/$::env(ECO_RETRY).odb
+  exit 3
+}
+
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 set_dont_use $dont_use
@@ -212,9 +256,6 @@ puts "eco shift: [llength $touched] nets touched, [destroy_wires $touched] wires
 global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
 
 write_touched $touched
-set list [open $out/$result.nets]
-set touched [split [string trim [read $list]] \n]
-close $list
 
 # FILL
 # Each threshold flavor has its own implant layer, so each needs fill of its own flavor
@@ -226,15 +267,4 @@ filler_placement $fill_cells
 global_connect
 require_legal_placement ${result}
 
-# DETAILED ROUTE
-# The router keeps the wires of every net it finds routed and routes the others
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-puts "eco: [llength $touched] nets touched over the three phases, $unrouted nets without wires"
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
 write_db $out/$result.odb
