@@ -157,3 +157,48 @@ uses 15 ps. The rebuild with it (run route-6) inserted 3,009 hold buffers at the
 tree stage, and global route held 50,410 cells and 13,294 µm² (55%), against
 55,623 cells and 57% in route-5. This covers the FF corner; SS and TT hold were
 not derived and are left to the routed ECO and sign-off.
+
+Route-6 sign-off, and release-1
+-------------------------------
+
+Route-6 is route-5 with the 15 ps tree-stage margin and the scan flop sizing
+(flow of commit b0c5865). Its ECO found 8 slew pins at SS (342.6 ps worst), 1
+setup endpoint (-1.4 ps), 47 hold endpoints at FF and 63 in shift, and left no
+slew miss after repair. The whole sign-off run on its final database passed
+every check of the design (slack 45 of 45 items, electrical 13 of 13, drc, lvs,
+ir, power, clocks, rtl, gatesim). It failed only ``record``, whose figures had
+moved from route-3 (cell area 8,063.8 to 7,519.7 µm², setup -14.9 to +12.3 ps),
+and ``faults``, whose planted copies look for the build in ``build/orxeq`` while
+that run read another folder. Its slack in sign-off:
+
+.. list-table:: Route-6 sign-off slack (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - func
+     - +12.3 / +151.1 / +227.2
+     - +21.0 / +11.6 / +0.8
+   * - shift
+     - +4,552 / +5,088 / +5,388
+     - +18.0 / +11.6 / +0.8
+
+The FF hold of +0.8 ps is a scan input (``u_fir.u_fifo.entry[76]`` into
+``ref_delay[4]/SI``) across 41 ps of skew between a gated and a free branch. The
+ECO's FF session had left it at +10.0 ps, and it lost 9.2 ps by the routing that
+followed. Release-1 (commit dcc6195) therefore repaired hold to 20 ps. That
+found 1,876 endpoints at FF and put 1,835 hold buffers into the routed block,
+because the tree stage leaves many endpoints between 15 and 20 ps, and its
+detailed routing stopped in the second pass with::
+
+    [ERROR DRT-1231] Pin u_spectral.pspec_b_addr\[6\]$_DFF_P_/SE does not have access point
+
+The hold margin went back to 10 ps, and detailed routing now runs in a session of
+its own: when it stops on a pin without access point, the net of that pin loses
+its wires as well and the session runs again, up to three times.
+
+The new routing session was run on release-1's ECO database (3,794 nets
+without wires). The first attempt stopped after 632 s on the same pin, and the
+second, with ``net7180`` (that pin's net) unrouted too, finished in 734 s with
+no marker.
