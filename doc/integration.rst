@@ -10,8 +10,7 @@ specification.
 
 The tables of pins, clock latency and scan chains are generated from a build,
 and each names the run it comes from. The tables in this version come from run
-route-5, a build before the release, and will be regenerated from the release
-build (see Hand-off views).
+release-2, the build of release 1.0 (see Hand-off views).
 
 Outline and pins
 ----------------
@@ -411,12 +410,12 @@ The models are optimistic on hold at the block's outputs. ``write_timing_model``
 writes one clock-to-output table for each output, taken from the late arrival,
 so the earliest change at an output comes later in the model than in the block.
 The model check (``make check-models``) times each model at the ports against
-flat timing of the final database. On run route-5 it found the hold slack at
-the outputs 5 to 26 ps better in the models than in flat timing, at most 25.9 ps
-at SS (``eq_tvalid``) and 12.8 ps at FF (``scan_out[11]`` in shift). Setup at
-every port and hold at the inputs agree within the check's 5 ps tolerance.
+flat timing of the final database. On run release-2 it found the hold slack at
+the outputs 5 to 26 ps better in the models than in flat timing, at most 25.4 ps
+at SS (``eq_tvalid``) and 12.9 ps at FF (``scan_out[11]`` in shift). Setup at
+every port and hold at the inputs agree within the check's 5 ps tolerance, so
+the check fails on output hold only (649 comparisons over the four models).
 
-The chip must keep that margin on hold at every output of the block, 25.9 ps at
-SS and 12.8 ps at FF, for example as extra hold uncertainty on the paths that
-start at the block. The model check of the release build gives the figures that
-apply to the release.
+The chip must keep that margin on hold at every output of the block, 25.4 ps at
+SS and 12.9 ps at FF, for example as extra hold uncertainty on the paths that
+start at the block.

@@ -129,3 +129,23 @@ routing stages.
      - 0
      - 13,305 (design area)
      - :doc:`eco`
+   * - release-1
+     - commit dcc6195, ECO hold repair to 20 ps
+     - ECO detailed route, stopped (DRT-1231)
+     - +7.4 (clk_fast, SS, ECO repair)
+     - 0
+     - 1,835 hold buffers added at FF
+     - 0
+     - not run
+     - not run
+     - :doc:`eco`
+   * - release-2
+     - commit 5402ee3, one ``make signoff`` from a clean checkout
+     - whole sign-off run, SIGNOFF PASS, own checks passed
+     - +12.3 (clk_fast, SS, sign-off)
+     - 0
+     - +0.8 func FF, +0.8 shift FF (sign-off)
+     - 0
+     - 0
+     - 7,519.7 (cell area, sign-off)
+     - :doc:`signoff`

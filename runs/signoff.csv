@@ -2,17 +2,17 @@ name,figure,value
 orxeq,bench_estimate_div4_cycles,18847
 orxeq,bench_mac_lanes,2
 orxeq,bench_output_interval_cycles,16
-orxeq,cell_area_um2,8063.78
+orxeq,cell_area_um2,7519.68
 orxeq,core_area_um2,24253.7
 orxeq,die_area_um2,25655.2
 orxeq,excepted_endpoints,184
 orxeq,exceptions,12
-orxeq,hold_slack_ns,0.012367
+orxeq,hold_slack_ns,0.000806
 orxeq,max_delays_ns,0.888889
 orxeq,output_rate,32
 orxeq,period_ns,0.888889
-orxeq,power_mw,59.8755
-orxeq,setup_slack_ns,-0.014941
-orxeq,synth_cells,47937
+orxeq,power_mw,59.7573
+orxeq,setup_slack_ns,0.012306
+orxeq,synth_cells,47923
 orxeq,timed_endpoints,38634
-orxeq,wire_length_um,497985
+orxeq,wire_length_um,473680

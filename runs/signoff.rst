@@ -210,3 +210,59 @@ The whole run on route-3 with the pending list above ends::
       not applicable: frozen, antenna, rebuilt, levels, record
 
 Its figures are recorded in ``runs/signoff.csv``.
+
+Release-2: the clean run
+------------------------
+
+Release-2 is one ``make signoff THREADS=14`` from a clean checkout of commit
+5402ee3 with an empty build folder: the RTL with the tap copy from the
+registered frame end, the tree-stage hold margin of 15 ps and the incremental
+ECO (``runs/eco.rst``). It took 63.5 minutes and ended::
+
+    PASS  slack        45 of 45 items passed, 117 s
+    PASS  electrical   13 of 13 items passed, 113 s
+    PASS  faults       5 of 5 items passed, 536 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS orxeq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-3
+     - release-2
+   * - setup, func SS
+     - -14.9 ps (234 endpoints)
+     - +12.3 ps (``eq_tready`` to ``fir_rd_addr[7]``)
+   * - hold, func FF / SS / TT
+     - +12.4 / +26.0 / +24.6 ps
+     - +0.8 / +21.0 / +11.6 ps
+   * - hold, shift SS / FF
+     - +21.9 / +12.4 ps
+     - +18.0 / +0.8 ps
+   * - slew at SS
+     - 5 pins over (337.7 ps)
+     - none over, worst 285.7 ps
+   * - cells placed
+     - 55,797
+     - 50,518
+   * - cell area
+     - 8,063.8 µm²
+     - 7,519.7 µm²
+   * - utilization, final
+     - 57.1%
+     - 54.9%
+   * - IR drop VDD / VSS
+     - 2.20 / 1.31%
+     - 2.26 / 1.30%
+   * - power, workload at TT
+     - 59.9 mW
+     - 59.8 mW
+
+``lock`` was not applicable because the checkout had no locked limits beside
+it; the later release run from the project's own folder compares them. The
+figures are recorded in ``runs/signoff.csv``. Not run in release-2: the model
+check (``make check-models``), which is not part of ``make signoff``. Run on
+the same build, it failed on output hold only (25.4 ps at SS, 12.9 ps at FF),
+which stands in ``signoff/pending``.

@@ -82,6 +82,15 @@ output_ns = [0.0, 0.1]
 registers = ["spec_rd_addr*", "u_spectral.welch_i*", "u_spectral.welch_d_half", "u_spectral.write_addr*", "u_spectral.xspec_a*", "u_spectral.xspec_b_addr*", "u_spectral.ref_addr*", "u_spectral.p2_cross", "u_spectral.p3_cross", "u_spectral.p4_cross", "u_spectral.u_xspec.we", "u_fir.g_lane*.u_lane.product_carry*", "u_solver.u_fma.gap_signed*"]
 reason = "synthesis merges these registers with others of the same next state (address and pipeline copies), and the surviving flops keep no name of the RTL"
 
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/orxeq.lef"
+built = "$build/views/orxeq.lef"
+
+[[rebuilt]]
+committed = "views/orxeq_*.lib"
+built = "$build/views/orxeq_*.lib"
+
 # FAULTS
 # Each of the project's own checks is seen to fail once on a bad design or layout
 [[fault]]

@@ -10,64 +10,103 @@ cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
 ![Routed layout](doc/images/orxeq_layout.png)
 
-The picture shows the final database of run route-3 with the M3 and M4 signal
-wires over the cells (made by `make picture PICTURE_ODB=build/orxeq/6_final.odb`):
-capture SRAMs in the west, spectral SRAMs along the north edge, the solver's
-workspace SRAMs on the east edge, and the keep-out in the northeast corner.
+The picture is the final database of run release-2 (`make picture`), with the
+standard cells coloured by unit: FIR green, spectral estimator yellow, solver
+cyan, capture magenta, register port red and clock and reset block blue. Grey
+cells are fill, taps and clock buffers. The macros are labelled by role:
+capture SRAMs of the reference and observation streams in the west (cap ref,
+cap obs), FFT banks, cross, power and reference spectra along the north edge,
+the solver's workspace (ws) on the east edge, and the monitor keep-out in the
+northeast corner.
 
 ## Status
 
-The RTL is frozen at commit eafb68d. From there an RTL change needs a reason
-from a report, a review or a failing test, and the outline is fixed: core
-196.992 × 123.12 µm, die 201.312 × 127.44 µm (25,655 µm²).
+Release 1.0 is commit 5402ee3 with the records, views and documents that
+follow it. One `make signoff THREADS=14` from a clean checkout of that commit,
+with an empty build folder (run release-2, 63.5 minutes), rebuilt every stage
+to GDS, the ECO included, and ended:
 
-The design is not signed off. The whole `signoff run signoff/orxeq.toml` on the
-final database of run route-3 (flow of commit bfad86b) passes every check but
-two: setup at SS misses by 14.9 ps on 234 endpoints of the FIR's tap load
-enable, and 5 pins miss the slew limit at SS (337.7 ps against 320). Both stand
-in `signoff/pending` with their figures, so the verdict is `SIGNOFF OPEN` (27
-checks pass, `slack` and `electrical` open). Hold and removal pass in both
-modes at every corner, including the scan capture cycle between the clk_cfg and
-clk_fast registers. `rtl` proves the final netlist equal to the RTL register by
-register, and `drc`, `lvs`, `ir`, `gatesim`, `power`, `routing` and the clock
-checks pass. The project's own checks (`make checks`) pass: the four-state
-reset run, the scan shift through all 16 chains, the clock check in both modes
-at SS and FF, the Vt share and the floorplan check.
+    PASS  faults       5 of 5 items passed, 536 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS orxeq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    checks passed
 
-Closed: the RTL and its freeze, the testbench and coverage, scan stitching, the
-clock trees, routing to GDS, the ECO stage, hand-off views (`make views`), the
-sign-off record (`runs/signoff.csv`) and the own checks with their planted
-faults. Open: the two timing misses above. The ECO's reroute moves the tap load
-enable's wiring by about 15 ps, and a run that repaired with 20 ps of margin
-came out worse (route-4, -120.9 ps), so the next step is to register the enable
-nearer its 896 loads, which needs an RTL change with this report as its reason.
-The figures below come from run route-3 and its sign-off run
-(`runs/signoff.rst`), with the flow of commit bfad86b.
+`lock` is not applicable in a checkout that has no locked limits beside it.
+The project's own checks (`make checks`) passed in the same run: the four-state
+reset run, the scan shift through all 16 chains, clock insertion and skew in
+both modes at SS and FF, the Vt share and the floorplan check. The design is
+signed off.
+
+The RTL was frozen at commit eafb68d. One change followed, with the sign-off
+timing report of run route-3 as its reason: the FIR takes a tap copy that waits
+for a frame boundary from the registered frame end, so `eq_tready` no longer
+enables the 896 active tap registers (ORXEQ specification, Inverse FIR).
+
+Closed: the RTL, testbench, coverage and mutants; scan; clock trees; routing to
+GDS; the incremental ECO on the routed database (`runs/eco.rst`); setup, hold,
+slew and every other sign-off check in both modes at every corner; the
+hand-off views with shift-mode models; the integration notes
+(`doc/integration.rst`); a directed test written from the interface
+specification (`tests/directed/`).
+
+Open, in `signoff/pending`: the model check (`make check-models`) fails on
+hold at the block's outputs, where the Liberty models read up to 25.4 ps (SS)
+and 12.9 ps (FF) better than flat timing, because `write_timing_model` writes
+one clock-to-output table from the late arrival. Setup at every port and hold
+at every input agree within 5 ps. The integration notes give the margin that
+the chip must keep. Other weaknesses that pass their limits: FF hold has
+0.8 ps to spare (a scan input across a gated and a free clock branch), the
+worst setup path at SS still starts at `eq_tready` (+12.3 ps, into the pass
+control), and 3 of 20 control mutants survive.
 
 ## Targets
+
+Every figure comes from run release-2 (commit 5402ee3): the sign-off run unless
+the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Estimate, trigger to loaded taps | at most 20,000 clk_div4 cycles | 18,847 | bench workload run, sign-off `goals` |
 | Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | bench workload run, sign-off `goals` |
-| Setup WNS, func, 5% OCV | 0 ps | SS -14.9 ps (234 endpoints), TT +88.3 ps, FF +138.1 ps | sign-off of route-3 |
-| Hold WNS, func | 0 ps | SS +26.0 ps, TT +24.6 ps, FF +12.4 ps | sign-off of route-3 |
-| Hold WNS, shift (scan capture included) | 0 ps | SS +21.9 ps, TT +20.9 ps, FF +12.4 ps | sign-off of route-3 |
-| Slew at SS | 320 ps | 5 pins at up to 337.7 ps | sign-off of route-3 |
-| Insertion delay at SS, routed | 350 ps clk_fast, 420 ps divided | 321.1 / 332.3 / 315.3 ps (late, with derates) | `make checks` on route-3 |
-| Skew at SS, routed | 80 ps within and across | 49.0 / 74.4 / 38.1 within, 64.2 clk_div2 to clk_fast, 26.8 clk_div4 to clk_fast | `make checks` on route-3 |
-| Clock-pin slew at TT | 60 ps | 49.5 ps | sign-off `clocks` |
-| IR drop | at most 3% per rail | 2.20% VDD, 1.31% VSS | sign-off `ir` |
-| Power, workload at TT | none | 59.9 mW (46.1 mW of it the SRAMs' stated figures, an estimate) | sign-off `power` |
+| Setup WNS, func, 5% OCV | 0 ps | SS +12.3, TT +151.1, FF +227.2 ps | sign-off `slack` |
+| Hold WNS, func | 0 ps | SS +21.0, TT +11.6, FF +0.8 ps | sign-off `slack` |
+| Hold WNS, shift (scan capture included) | 0 ps | SS +18.0, TT +11.6, FF +0.8 ps | sign-off `slack` |
+| Slew | 320 ps | worst 285.7 ps at SS, no pin over | sign-off `electrical` |
+| Insertion delay at SS, routed | 350 ps clk_fast, 420 ps divided | 334.5 / 343.0 / 329.5 ps (late, with derates) | `make checks` |
+| Skew at SS, routed | 80 ps within and across | 39.6 / 63.1 / 51.8 within, 63.1 clk_div2 to clk_fast, 56.7 clk_div4 to clk_fast | `make checks` |
+| Clock-pin slew at TT | 60 ps | 52.1 ps | sign-off `clocks` |
+| IR drop | at most 3% per rail | 2.26% VDD, 1.30% VSS | sign-off `ir` |
+| Power, workload at TT | none | 59.8 mW (46.1 mW of it the SRAMs' stated figures, an estimate) | sign-off `power` |
 | DRC, LVS | clean | 0 judged markers, LVS clean | sign-off `drc`, `lvs` |
-| Router markers | none | 0 | route-3 |
-| SLVT share | at most 28% of cells | 5.40% | `make checks` on route-3 |
-| Utilization | 52% at freeze | 52.2% placed, 57.1% final | `make check-floorplan` |
-| Outline | 1.6:1 | 196.992 × 123.12 µm core (1.600:1) | `make floorplan` |
+| Router markers | none | 0 | sign-off `routing` |
+| SLVT share | at most 28% of cells | 5.06% | `make checks` |
+| Utilization | 52% at freeze | 52.2% placed, 54.9% final | `make checks` |
+| Outline | 25,654 to 25,657 µm² | 201.312 × 127.44 µm die, 25,655 µm² | sign-off `goals` |
 | Signal layers | M1 to M7 | none above M7 | sign-off `routing` |
-| Cells | about 50,000 placed | 47,937 synthesized, 55,797 in the final layout | sign-off `size`, `placement` |
+| Cells | about 50,000 placed | 47,923 synthesized, 50,518 placed in the final layout | sign-off `size`, `placement` |
 | Line and branch coverage | 90% | 99.1% lines, 98.1% branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 100%, 85% | sign-off `mutants` |
+
+## Rebuild
+
+`make signoff` rebuilds everything from the committed files into `build/orxeq/`
+and runs the sign-off command and the own checks. Run release-2 took 63.5
+minutes with `THREADS=14` on 15 cores: 39 minutes to GDS and views (detailed
+routing 12 minutes, the ECO 8 minutes) and 24 minutes of sign-off and own
+checks. Detailed routing peaks at about 11 GB of memory. Run route-6, routed
+with 6 threads, gave the same slack to 0.1 ps.
+
+## Hand-off views
+
+`make views` writes the views of the final database into `build/orxeq/views/`:
+the abstract `orxeq.lef`, Liberty models of the functional mode at SS, TT and
+FF (`orxeq_slow.lib`, `orxeq_typical.lib`, `orxeq_fast.lib`) and of the shift
+mode at SS and FF (`orxeq_shift_slow.lib`, `orxeq_shift_fast.lib`), each written
+in a session with its own corner alone, the constraints, the routed netlist, the
+SPEF and the GDS with the SRAMs as black boxes. The abstract and the models are
+also committed in `views/` (`make commit-views`), and sign-off's `rebuilt`
+check compares them with the rebuilt ones. `make check-models` times each model
+at the ports against flat timing of the same database.
 
 ## Tools
 
@@ -82,14 +121,17 @@ The figures below come from run route-3 and its sign-off run
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and unit tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check |
+| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `final` | the flow stages, each saving its database in `build/orxeq/` |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
 | `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, floorplan |
-| `make views` | hand-off views in `build/orxeq/views/` (LEF, Liberty per corner, SDC, netlist, SPEF, GDS) |
+| `make views` | hand-off views in `build/orxeq/views/` (LEF, Liberty per corner and mode, SDC, netlist, SPEF, GDS) |
+| `make check-models` | the timing models against flat timing at the ports |
+| `make commit-views` | copies the abstract and the models into `views/` |
 | `make check-floorplan` | holds a database to the floorplan targets |
 | `make bench` | the testbench through `signoff run --only bench` |
 | `make picture` | the layout picture in `doc/images/` |
+| `python3 scripts/integration_tables.py --build build/orxeq --run NAME` | the generated tables of the integration notes |
 
 `build/` may be a link to a folder elsewhere. `THREADS` sets the thread count
 of every tool (default 4).
@@ -103,10 +145,12 @@ of every tool (default 4).
 | `model/` | the bit-exact reference model, its self-test, the cycle model and the case generator |
 | `tests/cases/` | generated test inputs and expected results |
 | `tests/unit/` | unit testbenches |
+| `tests/directed/` | a directed test of the register port and streams, written from the interface specification |
 | `tests/faults/` | the planted faults that each own check must catch |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis and OpenROAD stage scripts |
 | `scripts/` | own checks, CI script, layout picture, twiddle table generator |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, integration |
+| `views/` | the committed abstract and timing models |
 | `runs/` | the run table, the records of deciding runs and `signoff.csv` |
