@@ -3,9 +3,12 @@ Verification
 
 The block is verified against the bit-exact reference model at three levels:
 the model's own self-test, a testbench for each unit, and the self-checking
-top-level testbench. The top-level testbench was written from the ORXEQ
-specification and the ORXEQ interface specification by an engineer who did not
-write the RTL, and it sees the design only at its ports.
+top-level testbench. The top-level testbench is written from the ORXEQ
+specification and the ORXEQ interface specification, not from the RTL, and it
+sees the design only at its ports. A directed test (``tests/directed/``),
+written from the interface specification alone, checks the register port
+handshake, every reset value, rejected commands during an estimate, a capture
+aborted by a gap and a fast-side reset during a transfer.
 
 Reference model
 ---------------
