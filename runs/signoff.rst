@@ -266,3 +266,14 @@ figures are recorded in ``runs/signoff.csv``. Not run in release-2: the model
 check (``make check-models``), which is not part of ``make signoff``. Run on
 the same build, it failed on output hold only (25.4 ps at SS, 12.9 ps at FF),
 which stands in ``signoff/pending``.
+
+The release run, ``signoff run signoff/orxeq.toml --release`` on the build of
+release-2 at commit 231f82e, with the figures above recorded, the abstract and
+the models committed in ``views/`` and the model check's miss in the pending
+list, ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 499 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels

@@ -32,6 +32,15 @@ to GDS, the ECO included, and ended:
     checks passed
 
 `lock` is not applicable in a checkout that has no locked limits beside it.
+The release run, `signoff run signoff/orxeq.toml --release` on the same build
+from the project's folder at commit 231f82e (the recorded figures, the
+committed views and the pending list in place), compared the record, the lock
+and the committed views and ended:
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+
 The project's own checks (`make checks`) passed in the same run: the four-state
 reset run, the scan shift through all 16 chains, clock insertion and skew in
 both modes at SS and FF, the Vt share and the floorplan check. The design is
