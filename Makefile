@@ -164,26 +164,53 @@ $(BUILD)/6_3_eco_shift.odb: $(BUILD)/6_3_eco_hold.odb $(ECO_INPUTS)
 	  ECO_SPEF=$(BUILD)/6_2_route.spef SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl,6_3_eco_shift)
 
-# A session that stops on a pin without access point leaves 6_3_eco_retry.odb, with that
-# pin's net unrouted, for the next attempt
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco_shift.odb flow/eco.tcl
-	@in=6_3_eco_shift; \
+# Detailed routing of a round's changed nets. A session that stops on a pin without access
+# point leaves <result>_retry.odb, with that pin's net unrouted, for the next attempt.
+define eco_route
+	@in=$(1); \
 	for attempt in 1 2 3; do \
-	  rm -f $(BUILD)/6_3_eco_retry.odb; \
-	  $(MAKE) --no-print-directory eco-route ECO_ROUTE_IN=$$in ECO_ATTEMPT=$$attempt && exit 0; \
-	  [ -f $(BUILD)/6_3_eco_retry.odb ] || exit 1; \
-	  mv $(BUILD)/6_3_eco_retry.odb $(BUILD)/6_3_eco_retry_$$attempt.odb; \
-	  mv $(BUILD)/6_3_eco_retry.nets $(BUILD)/6_3_eco_retry_$$attempt.nets; \
-	  in=6_3_eco_retry_$$attempt; \
+	  rm -f $(BUILD)/$(2)_retry.odb; \
+	  $(MAKE) --no-print-directory eco-route ECO_ROUTE_IN=$$in ECO_ROUTE_OUT=$(2) ECO_ATTEMPT=$$attempt && exit 0; \
+	  [ -f $(BUILD)/$(2)_retry.odb ] || exit 1; \
+	  mv $(BUILD)/$(2)_retry.odb $(BUILD)/$(2)_retry_$$attempt.odb; \
+	  mv $(BUILD)/$(2)_retry.nets $(BUILD)/$(2)_retry_$$attempt.nets; \
+	  in=$(2)_retry_$$attempt; \
 	done; exit 1
+endef
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco_shift.odb flow/eco.tcl
+	$(call eco_route,6_3_eco_shift,6_3_eco)
 
 .PHONY: eco-route
 eco-route:
-	$(call stage,ECO_PHASE=route ECO_IN=$(ECO_ROUTE_IN) ECO_OUT=6_3_eco ECO_RETRY=6_3_eco_retry \
-	  ECO_SPEF=$(BUILD)/6_2_route.spef THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,6_3_eco_route_$(ECO_ATTEMPT))
+	$(call stage,ECO_PHASE=route ECO_IN=$(ECO_ROUTE_IN) ECO_OUT=$(ECO_ROUTE_OUT) ECO_RETRY=$(ECO_ROUTE_OUT)_retry \
+	  ECO_SPEF= THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(ECO_ROUTE_OUT)_route_$(ECO_ATTEMPT))
 
-# The final views come from the ECO's database, or from the router's with ROUTED=6_2_route
-ROUTED ?= 6_3_eco
+# TRIM ROUND
+# The detailed router of the first round moves wires of nets that the repair never touched,
+# clock nets among them: in run release-2 the worst hold path at FF went from 10.0 ps in
+# the repair to 0.8 ps routed, on a scan input net that no phase changed. A second round
+# on the routed and extracted result repairs hold at FF in both modes, and at SS in shift,
+# to TRIM_HOLD_MARGIN, which touches only the endpoints that the first round's routing
+# left below it. A round that changes no net keeps the routed database as it is.
+TRIM_HOLD_MARGIN ?= 5
+.PHONY: trim
+trim: $(BUILD)/6_4_trim.odb
+$(BUILD)/6_3_eco.spef: $(BUILD)/6_3_eco.odb flow/extract.tcl
+	$(call stage,FLOW_CORNERS=slow EXTRACT_STAGE=6_3_eco $(OPENROAD) flow/extract.tcl,6_3_eco_spef)
+$(BUILD)/6_4_trim_hold.odb: $(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco.spef $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=fast ECO_PHASE=hold ECO_IN=6_3_eco ECO_OUT=6_4_trim_hold \
+	  ECO_SPEF=$(BUILD)/6_3_eco.spef ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,6_4_trim_hold)
+$(BUILD)/6_4_trim_shift.odb: $(BUILD)/6_4_trim_hold.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=6_4_trim_hold ECO_OUT=6_4_trim_shift \
+	  ECO_SPEF=$(BUILD)/6_3_eco.spef SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) \
+	  $(OPENROAD) flow/eco.tcl,6_4_trim_shift)
+$(BUILD)/6_4_trim.odb: $(BUILD)/6_4_trim_shift.odb flow/eco.tcl
+	$(call eco_route,6_4_trim_shift,6_4_trim)
+
+# The final views come from the trim round's database, or from another routed stage's with
+# ROUTED (6_3_eco, 6_2_route)
+ROUTED ?= 6_4_trim
 $(BUILD)/6_final.odb: $(BUILD)/$(ROUTED).odb flow/final.tcl flow/corners.tcl flow/slack.tcl $(SDC)
 	$(call stage,FLOW_CORNERS=slow ROUTED=$(ROUTED) $(OPENROAD) flow/final.tcl,6_final)
 	$(call stage,FLOW_CORNERS=fast SLACK_STAGE=6_final $(OPENROAD) flow/slack.tcl,6_final_fast)
@@ -228,10 +255,10 @@ check-clocks:
 check-vt:
 	CHECK_ODB=$(VT_ODB) openroad -threads 1 -no_splash -exit scripts/check_vt.tcl
 
-# Every check runs even after another has failed
+# Every check runs even after another has failed. The model check builds the views first.
 checks:
 	@failed=""; \
-	for target in four-state scan-shift check-clocks check-vt; do \
+	for target in four-state scan-shift check-clocks check-vt check-models; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(BUILD)/4_place.odb || failed="$$failed check-floorplan"; \

@@ -120,17 +120,17 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - clk_scan
+     - clk_scan on ``clk_fast``
      - scan shift enable
    * - ``scan_in``
      - in
      - 16
-     - clk_scan
+     - clk_scan on ``clk_fast``
      - scan chain inputs
    * - ``scan_out``
      - out
      - 16
-     - clk_scan
+     - clk_scan on ``clk_fast``
      - scan chain outputs (low until the chains are stitched)
 
 Inputs are sampled on the rising edge of their clock. Every output is driven
@@ -232,7 +232,8 @@ to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
      - ``SEGMENTS``
      - RW static
      - 7
-     - 2:0 number of Welch segments (0 is taken as 1)
+     - 2:0 number of Welch segments (0 is taken as 1; a read returns the
+       value written, 0 included)
    * - 0x0006
      - ``WEIGHT``
      - RW static

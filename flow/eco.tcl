@@ -1,8 +1,10 @@
-# ECO on the routed database, in three sessions:
+# ECO on the routed database, in sessions of one phase each:
 #   ECO_PHASE=setup  slew, capacitance and setup repair at SS with the functional constraints
 #   ECO_PHASE=hold   hold repair at FF with the functional constraints
 #   ECO_PHASE=shift  hold repair at SS and FF with the shift constraints, and fill
 #   ECO_PHASE=route  detailed routing of the nets that any phase changed
+# The first round runs all four on the routed stage. The trim round runs hold, shift and
+# route again on the first round's routed and extracted result, with a smaller margin.
 # The functional phases load one corner each, because with both loaded the divided clocks
 # take the slow latency up to their dividers at the fast corner too. Every phase times the
 # routed wires by the SPEF of the routed stage, extracted in a session of its own, because
@@ -32,6 +34,11 @@ if {$phase eq "route"} {
     }
   }
   puts "eco route: $unrouted nets without wires"
+  # A round that changed no net keeps its wires as they are
+  if {!$unrouted} {
+    write_db $out/$result.odb
+    exit
+  }
   set_thread_count $::env(THREADS)
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1} message]
@@ -194,6 +201,8 @@ if {$phase in {setup hold}} {
     set_dont_use $dont_use
   } else {
     # HOLD REPAIR
+    # The trim round starts from a filled database
+    remove_fillers
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     set_dont_use $dont_use

@@ -6,6 +6,56 @@ file mkdir $views $out/reports
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 if {$mode ni {func shift}} { error "VIEW_MODE is $mode, not func or shift" }
 
+set early [expr {[info exists ::env(VIEW_EARLY)] && $::env(VIEW_EARLY)}]
+
+# EARLY ARRIVALS
+# write_timing_model writes one clock-to-output table per arc, from the late arrival. The
+# late arrival takes each pin's capacitance from the upper end of its range in the cell
+# library, the early one from the lower end, so at the same corner the early clock and
+# data paths are faster (in run release-2 by up to 25.4 ps at the outputs, SS). For the
+# early session, the cell libraries are read from run-time copies whose ranges end at the
+# lower value, so that the late arrivals that the model takes are the early ones.
+proc early_copy {file} {
+  set name [regsub {\.gz$} [file tail $file] {}]
+  set copy $::out/views/early_libs/$name
+  set channel [open $file rb]
+  if {[string match *.gz $file]} { zlib push gunzip $channel }
+  set text [read $channel]
+  close $channel
+  set ranges 0
+  set edited {}
+  set start 0
+  foreach {match value} [regexp -all -inline -indices {_capacitance_range \(\s*([-0-9.eE+]+)\s*,\s*[-0-9.eE+]+\s*\)} $text] {
+    append edited [string range $text $start [expr {[lindex $match 0] - 1}]]
+    set lower [string range $text {*}$value]
+    append edited "_capacitance_range ($lower, $lower)"
+    set start [expr {[lindex $match 1] + 1}]
+    incr ranges
+  }
+  append edited [string range $text $start end]
+  file mkdir [file dirname $copy]
+  set channel [open $copy.[pid] w]
+  puts -nonewline $channel $edited
+  close $channel
+  file rename -force $copy.[pid] $copy
+  return [list $copy $ranges]
+}
+if {$early} {
+  set counted 0
+  foreach corner $::env(FLOW_CORNERS) {
+    set list ${corner}_libs
+    set copies {}
+    foreach file [set $list] {
+      lassign [early_copy $file] copy ranges
+      lappend copies $copy
+      incr counted $ranges
+    }
+    set $list $copies
+  }
+  if {!$counted} { error "no capacitance range in the cell libraries" }
+  puts "early session: $counted capacitance ranges set to their lower end"
+}
+
 read_db $out/6_final.odb
 source $::env(FLOW_DIR)/corners.tcl
 # With several corners loaded the fast model takes the slow clock-to-output
@@ -61,6 +111,12 @@ check_constraints
 read_spef $out/6_final.spef
 
 # TIMING MODEL
+# The early session's model is only the source of the output arcs of the min model
+if {$early} {
+  file mkdir $views/early
+  write_timing_model -library_name orxeq_${tag}_min -cell_name orxeq $views/early/orxeq_${tag}.lib
+  exit
+}
 set model $views/orxeq_$tag.lib
 write_timing_model -library_name orxeq_$tag -cell_name orxeq $model
 

@@ -121,8 +121,9 @@ if {![info exists ::env(CHECK_MODELS_SESSION)]} {
       continue
     }
     set model [file normalize $::env(CHECK_MODELS_DIR)/orxeq_$tag.lib]
-    if {![file exists $model]} {
-      fail "$tag: no model $model"
+    set min_model [file normalize $::env(CHECK_MODELS_DIR)/orxeq_${tag}_min.lib]
+    if {![file exists $model] || ![file exists $min_model]} {
+      fail "$tag: no model [expr {[file exists $model] ? $min_model : $model}]"
       continue
     }
 
@@ -243,8 +244,11 @@ if {$side eq "flat"} {
 }
 
 # MODEL SIDE
-# A wrapper with the model as its only cell and every pin on a top port of the same name
-read_liberty $model
+# A wrapper with the model as its only cell and every pin on a top port of the same name.
+# The model serves the late paths and setup, the min model the early paths and hold, as the
+# chip reads them.
+read_liberty -max $model
+read_liberty -min [regsub {\.lib$} $model _min.lib]
 set channel [open $model]
 set text [read $channel]
 close $channel

@@ -126,3 +126,10 @@ build = "openroad -threads 4 -no_splash -exit tests/faults/macro_in_keepout.tcl"
 command = "make check-floorplan"
 says = "lies in the keep-out"
 needs = ["build/orxeq/4_place.odb"]
+
+[[fault]]
+name = "model_without_arc"
+build = "tclsh tests/faults/model_without_arc.tcl"
+command = "make check-models CHECK_MODELS_DIR=build/orxeq/views CHECK_MODEL_TAGS=fast THREADS=4"
+says = "only in the flat timing"
+needs = ["build/orxeq/6_final.odb", "build/orxeq/6_final.spef", "build/orxeq/views/orxeq_fast.lib", "build/orxeq/views/orxeq_fast_min.lib"]
