@@ -111,18 +111,32 @@ Coverage and mutants
 
 ``signoff run --only coverage`` gives 99.0% of lines and 97.9% of branches.
 ``signoff run --only mutants`` catches all 30 mutants drawn over all modules and
-17 of 20 in control logic. The three survivors cannot change any port:
+17 of 20 in control logic. It runs only the top-level testbench, and the three
+survivors cannot change any port of the top. Each is caught by a unit
+testbench instead, as seen with the mutation applied by hand to a copy of the
+RTL:
 
 - ``orxeq_spectral.sv`` line 119, the wait for the reference macro /1 before a
-  stage that reads it: capture fills macro /1 256 clk_div2 cycles after macro
+  stage that reads it. Capture fills macro /1 256 clk_div2 cycles after macro
   /0, and segment 3, the first to read it, starts more than 6,900 clk_div2
-  cycles later, so the wait state is never entered at the top.
+  cycles later, so the wait state is never entered at the top. The spectral
+  unit testbench holds macro /1 back in ``random_7`` (both streams) and
+  ``ref_late_4`` (reference only, 12,000 cycles). On the mutant its capture
+  model reports ``read of ref word 256 before its macro is full`` in both.
 - ``orxeq_solver.sv`` line 150, the clear of ``drain_count`` on leaving the
-  solve state: the counter is already zero there, since it is cleared whenever
-  ``est_run`` is low and the drain runs once an estimate.
-- ``orxeq_solver_pred.sv`` line 180, the state term of the stop test: outside
+  solve state. The counter is already zero there, since it is cleared whenever
+  ``est_run`` is low and the drain runs once an estimate, so the mutant is
+  equivalent at the solver's ports too. The solver unit testbench checks that
+  every drain starts at zero and lasts 8 clk_div4 cycles, and one full-order
+  run loads a stale count of 7 during the solve. On the mutant that drain
+  lasts one cycle and tap 30 is wrong (seed 1).
+- ``orxeq_solver_pred.sv`` line 180, the state term of the stop test. Outside
   the two states named, the tail count reaches 3 only in the stop state, where
-  the mutant reloads the same state.
+  the mutant reloads the same state, so it is equivalent at the solver's ports
+  as well. The solver unit testbench counts the predictor's stop decisions and
+  expects one in each case the model limits and none in the others. The
+  mutant raises the stop again while the predictor is stopped, four times in
+  all in the zero case.
 
 Netlist checks
 --------------

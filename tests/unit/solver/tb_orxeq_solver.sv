@@ -138,6 +138,33 @@ module tb_orxeq_solver;
     end
   end
 
+  // SEQUENCER CONTRACTS
+  // State codes of orxeq_solver's unit_state_t
+  localparam logic [2:0] U_SOLVE = 3'd4;
+  localparam logic [2:0] U_DRAIN = 3'd5;
+
+  int stops;
+  int drain_cycles;
+
+  always @(posedge clk_div4) begin
+    if (checking) begin
+      if (dut.u_pred.stop_now) begin
+        stops++;
+        if (dut.u_pred.stopped) begin
+          $display("FAIL: case %0d predictor stop raised again while stopped at cycle %0d", current, cycle);
+          errors++;
+        end
+      end
+      if (dut.state == U_DRAIN) begin
+        if (drain_cycles == 0 && dut.drain_count !== 4'd0) begin
+          $display("FAIL: case %0d drain starts at count %0d", current, dut.drain_count);
+          errors++;
+        end
+        drain_cycles++;
+      end
+    end
+  end
+
   task automatic check_idle(input string where);
     if (tap_wr !== 1'b0 || solve_done !== 1'b0 || order !== 6'd0 || order_limited !== 1'b0
         || tap_sat !== 1'b0 || solve_busy !== 1'b0 || lag_rd !== 1'b0 || lag_ack !== 2'd0
@@ -147,8 +174,9 @@ module tb_orxeq_solver;
     end
   endtask
 
-  // Runs case k; abort_at > 0 drops est_run that many cycles after the autocorrelation ack
-  task automatic run_case(input int k, input int phase_gap, input int abort_at);
+  // Runs case k; abort_at > 0 drops est_run that many cycles after the autocorrelation ack,
+  // and stale_drain > 0 loads that value into the drain counter during the solve
+  task automatic run_case(input int k, input int phase_gap, input int abort_at, input int stale_drain = 0);
     int timeout;
     current = k;
     weight = case_weight[k];
@@ -161,6 +189,8 @@ module tb_orxeq_solver;
     first_tap_cycle = -1;
     taps_seen = 0;
     tap_written = '0;
+    stops = 0;
+    drain_cycles = 0;
     checking = (abort_at == 0);
 
     @(negedge clk_div4);
@@ -204,6 +234,16 @@ module tb_orxeq_solver;
       return;
     end
 
+    // Load a stale drain count during the solve. The counter is otherwise always zero when
+    // U_SOLVE is left, and its clear there would go unchecked.
+    if (stale_drain > 0) begin
+      if (dut.state !== U_SOLVE) begin
+        $display("FAIL: case %0d not in the solve after the autocorrelation ack", k);
+        errors++;
+      end
+      dut.drain_count = 4'(stale_drain);
+    end
+
     timeout = 0;
     while (!solve_done && timeout < 20000) begin
       @(negedge clk_div4);
@@ -221,6 +261,14 @@ module tb_orxeq_solver;
     end
     if (taps_seen != 32 || tap_written != 32'hffffffff) begin
       $display("FAIL: case %0d wrote %0d taps", k, taps_seen);
+      errors++;
+    end
+    if (stops != case_limited[k]) begin
+      $display("FAIL: case %0d predictor stopped %0d times, expected %0d", k, stops, case_limited[k]);
+      errors++;
+    end
+    if (drain_cycles != 8) begin
+      $display("FAIL: case %0d drain of %0d cycles, expected 8", k, drain_cycles);
       errors++;
     end
     if (order !== 6'(case_order[k]) || order_limited !== 1'(case_limited[k])
@@ -257,11 +305,12 @@ module tb_orxeq_solver;
       run_case(k, 20 + 13 * k, 0);
     end
 
-    // Aborts at the start of the recursion, early in it and late in it, then a full run
+    // Aborts at the start of the recursion, early in it and late in it, then two full runs
     run_case(1, 3, 1);
     run_case(2, 7, 300);
     run_case(3, 7, 6000);
     run_case(1, 50, 0);
+    run_case(1, 20, 0, 7);
 
     if (errors == 0) begin
       $display("PASS: %0d solver cases", case_count);
