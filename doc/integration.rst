@@ -322,7 +322,7 @@ Hand-off views
 
 ``make views`` writes the views of the routed block into
 ``build/orxeq/views/`` from the final database and GDS. ``make commit-views``
-copies the abstract and the five timing models into ``views/`` at the root of
+copies the abstract and the ten timing models into ``views/`` at the root of
 the repository, and sign-off's ``rebuilt`` check compares the committed copies
 with the views rebuilt from the final database. Integration reads the committed
 abstract and models, and takes the other views from the release build.
@@ -338,8 +338,14 @@ abstract and models, and takes the other views from the release build.
      - abstract with the signal pins on M4 and M5 and VDD and VSS on M9
    * - ``orxeq_slow.lib``, ``orxeq_fast.lib``, ``orxeq_typical.lib``
      - yes
-     - timing models of the functional mode, one per corner
-   * - ``orxeq_shift_slow.lib``, ``orxeq_shift_fast.lib``
+     - timing models of the functional mode, one per corner, for the late
+       paths and setup (``read_liberty -max``)
+   * - ``orxeq_slow_min.lib``, ``orxeq_fast_min.lib``, ``orxeq_typical_min.lib``
+     - yes
+     - min models of the functional mode, for the early paths and hold
+       (``read_liberty -min``)
+   * - ``orxeq_shift_slow.lib``, ``orxeq_shift_fast.lib``, and their ``_min``
+       twins
      - yes
      - timing models of scan shift at SS and FF, from ``constraints/shift.sdc``
    * - ``orxeq.v``
@@ -366,13 +372,13 @@ abstract and models, and takes the other views from the release build.
      - Models
    * - slow
      - SS, 0.63 V, 100 C
-     - ``orxeq_slow.lib``, ``orxeq_shift_slow.lib``
+     - ``orxeq_slow.lib``, ``orxeq_shift_slow.lib``, each with its ``_min`` twin
    * - fast
      - FF, 0.77 V, 0 C
-     - ``orxeq_fast.lib``, ``orxeq_shift_fast.lib``
+     - ``orxeq_fast.lib``, ``orxeq_shift_fast.lib``, each with its ``_min`` twin
    * - typical
      - TT, 0.70 V, 25 C
-     - ``orxeq_typical.lib``
+     - ``orxeq_typical.lib``, ``orxeq_typical_min.lib``
 
 The generated tables in these notes are rewritten from a build by::
 
@@ -403,19 +409,40 @@ refer to. Those scan ports carry no function in func. The shift models have arcs
 on every chain, since test_mode is left free in their sessions and clk_scan
 reaches every register.
 
-Known limitation of the models
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Min models
+~~~~~~~~~~
 
-The models are optimistic on hold at the block's outputs. ``write_timing_model``
-writes one clock-to-output table for each output, taken from the late arrival,
-so the earliest change at an output comes later in the model than in the block.
-The model check (``make check-models``) times each model at the ports against
-flat timing of the final database. On run release-2 it found the hold slack at
-the outputs 5 to 26 ps better in the models than in flat timing, at most 25.4 ps
-at SS (``eq_tvalid``) and 12.9 ps at FF (``scan_out[11]`` in shift). Setup at
-every port and hold at the inputs agree within the check's 5 ps tolerance, so
-the check fails on output hold only (649 comparisons over the four models).
+``write_timing_model`` writes one clock-to-output table for each output arc,
+taken from the late arrival. At one corner the late and the early arrival
+differ because OpenSTA takes each cell pin's capacitance from the upper end of
+its range in the ASAP7 libraries for late paths and from the lower end for
+early ones. The block's earliest output change therefore comes before the one
+that a single model gives: on run release-2 the models read hold at the outputs
+up to 25.4 ps better than flat timing at SS (``eq_tvalid``) and 12.9 ps at FF
+(``scan_out[11]`` in shift).
 
-The chip must keep that margin on hold at every output of the block, 25.4 ps at
-SS and 12.9 ps at FF, for example as extra hold uncertainty on the paths that
-start at the block.
+Each model therefore has a min model, ``orxeq_<corner>_min.lib`` and
+``orxeq_shift_<corner>_min.lib``. It holds the model's timing checks, clock
+insertion and pin capacitances, and the delay arcs of the outputs from a
+session of its own whose cell libraries are run-time copies with the upper end
+of each capacitance range set to the lower one (``flow/min_model.py`` merges
+the two). The chip reads both for each corner, for example::
+
+    read_liberty -corner slow -max views/orxeq_slow.lib
+    read_liberty -corner slow -min views/orxeq_slow_min.lib
+
+A chip that reads the model alone sees hold at the block's outputs too good by
+the figures above.
+
+Model check
+~~~~~~~~~~~
+
+``make check-models`` (part of ``make checks``) times each model pair of the
+functional and shift modes at SS and FF at the ports and compares the worst
+setup and hold slack of every port, rising and falling, with flat timing of
+the final database under the same constraints, and fails where they differ by
+more than 5 ps or where a path exists on one side only. Both sides read the
+constraints without driving cells and derates. Ports whose worst path is on a
+divided clock are listed, since the models leave those paths out (above).
+The fault ``model_without_arc`` of the sign-off configuration takes the arc of
+``eq_tvalid`` out of the fast models, and the check fails on it.

@@ -202,3 +202,47 @@ The new routing session was run on release-1's ECO database (3,794 nets
 without wires). The first attempt stopped after 632 s on the same pin, and the
 second, with ``net7180`` (that pin's net) unrouted too, finished in 734 s with
 no marker.
+
+Trim round
+----------
+
+Run release-2 left one endpoint of FF hold at +0.8 ps in both modes, the scan
+input above, on net ``_07109_`` from ``u_fir.u_fifo.entry[76]/QN`` to
+``ref_delay[4]/SI``. No phase of its ECO had touched that net, and its wires
+were not rerouted; the 9.2 ps came from the detailed routing of the other
+changed nets around it and the clock nets that the router moved. A fourth
+margin on the first round would not reach it: any margin is spent again by
+the same routing. The trim round (``make trim``, flow of commit 1c2a137) is
+therefore a second ECO round on the routed result of the first: the first
+round's database is extracted (``6_3_eco.spef``), hold is repaired at FF with
+the functional constraints and at SS and FF with the shift constraints to
+``TRIM_HOLD_MARGIN`` (5 ps), and only the nets that it changed are routed. A
+round that changes no net keeps the routed database.
+
+Run trim-1 ran the trim round on the first round's database of release-2
+(``6_3_eco.odb``) with 8 threads. Figures are the flow's own extraction, one
+corner per session:
+
+.. list-table:: Trim-1 on the release-2 database (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release-2 final
+     - Trim-1 final
+   * - hold, func FF (clk_fast)
+     - +0.8
+     - +8.3
+   * - hold, shift FF (clk_scan)
+     - +0.8 (sign-off)
+     - +8.3 (the trim round's shift session)
+   * - hold, func SS (clk_fast)
+     - +22.8
+     - +25.9
+   * - setup, func SS (clk_fast)
+     - +6.4
+     - +6.4
+
+The FF session found 1 endpoint below 5 ps and inserted 1 hold buffer (2 nets
+touched), the shift session found none, and the routing session routed the 2
+nets in 279 s with no marker. The other endpoints of the table held their
+figures to 0.1 ps. The new stage costs about 7 minutes of a whole run.

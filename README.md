@@ -58,15 +58,17 @@ hand-off views with shift-mode models; the integration notes
 (`doc/integration.rst`); a directed test written from the interface
 specification (`tests/directed/`).
 
-Open, in `signoff/pending`: the model check (`make check-models`) fails on
-hold at the block's outputs, where the Liberty models read up to 25.4 ps (SS)
-and 12.9 ps (FF) better than flat timing, because `write_timing_model` writes
-one clock-to-output table from the late arrival. Setup at every port and hold
-at every input agree within 5 ps. The integration notes give the margin that
-the chip must keep. Other weaknesses that pass their limits: FF hold has
-0.8 ps to spare (a scan input across a gated and a free clock branch), the
-worst setup path at SS still starts at `eq_tready` (+12.3 ps, into the pass
-control), and 3 of 20 control mutants survive.
+Since release 1.0, the flow has a trim round, a second ECO round on the routed
+and extracted result that repairs hold at FF to 5 ps (`runs/eco.rst`, run
+trim-1 on the release-2 database: FF hold from +0.8 to +8.3 ps, setup
+unchanged), and each timing model has a min model for the early paths
+(`doc/integration.rst`, Min models). The model check now passes on the
+release-2 database in all four models, within 2.9 ps, and is part of
+`make checks`; `signoff/pending` is empty. The committed views in `views/` come
+from a build of this flow that stopped at the views. The figures below are
+those of release 1.0 until the sign-off run of this flow is recorded. Other
+weaknesses that pass their limits: the worst setup path at SS still starts at
+`eq_tready` (+12.3 ps, into the pass control).
 
 ## Targets
 
