@@ -10,7 +10,7 @@ specification.
 
 The tables of pins, clock latency and scan chains are generated from a build,
 and each names the run it comes from. The tables in this version come from run
-release-2, the build of release 1.0 (see Hand-off views).
+release-3, the build of release 1.1 (see Hand-off views).
 
 Outline and pins
 ----------------
@@ -47,9 +47,10 @@ The square holds no cells and no metal below M6. The floorplan places a
 placement blockage and routing obstructions on M1 to M5 over it, and cuts the
 rows short of it, the row just below included, so that neither tap cells nor
 row rails enter. The M5 power straps stop at its edge. The M6 and M7 straps and
-the M8 and M9 grid cross it. The final layout of run route-5 has no cell, wire
-or via below M6 in the square, and only VDD and VSS straps cross it on M6 to
-M9.
+the M8 and M9 grid cross it. In the final layout of run release-3 the floorplan
+check (``make checks``) finds no cell and no supply shape below M6 in the
+square, and the routed DEF has no signal wire on any layer there, so only VDD
+and VSS straps cross it on M6 to M9.
 
 Note that the abstract obstructs the square on every layer, like the rest of the
 outline. The chip must open it on the layers the monitor uses, in its own copy
@@ -288,8 +289,8 @@ SRAM macros
 
 The SRAMs are black boxes in the block's GDS. It references the cells
 ``fakeram_256x64``, ``fakeram7_128x64`` and ``fakeram7_256x32`` by name and holds
-no layout for them, as the GDS of run route-5 shows (11 references, no
-definition). The chip must merge the SRAM layouts of these three cells into its
+no layout for them, as the GDS of run release-3 shows when read with KLayout
+(11 references, each to an empty cell). The chip must merge the SRAM layouts of these three cells into its
 stream before DRC and LVS.
 
 Scan test

@@ -149,3 +149,23 @@ routing stages.
      - 0
      - 7,519.7 (cell area, sign-off)
      - :doc:`signoff`
+   * - trim-1
+     - release-2's first-round ECO database, trim round of commit 1c2a137
+     - final after the trim round, flow extraction
+     - +6.4 (clk_fast, SS, flow extraction)
+     - 0
+     - +8.3 (clk_fast, FF, flow extraction)
+     - 0
+     - 0
+     - not measured
+     - :doc:`eco`
+   * - release-3
+     - commit 475641d, one ``make signoff`` from a clean checkout
+     - whole sign-off run, SIGNOFF PASS, own checks passed
+     - +12.3 (clk_fast, SS, sign-off)
+     - 0
+     - +8.3 func FF, +8.3 shift FF (sign-off)
+     - 0
+     - 0
+     - 7,519.8 (cell area, sign-off)
+     - :doc:`signoff`

@@ -2,12 +2,12 @@ name,figure,value
 orxeq,bench_estimate_div4_cycles,18847
 orxeq,bench_mac_lanes,2
 orxeq,bench_output_interval_cycles,16
-orxeq,cell_area_um2,7519.68
+orxeq,cell_area_um2,7519.78
 orxeq,core_area_um2,24253.7
 orxeq,die_area_um2,25655.2
 orxeq,excepted_endpoints,184
 orxeq,exceptions,12
-orxeq,hold_slack_ns,0.000806
+orxeq,hold_slack_ns,0.008302
 orxeq,max_delays_ns,0.888889
 orxeq,output_rate,32
 orxeq,period_ns,0.888889

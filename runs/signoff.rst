@@ -277,3 +277,71 @@ list, ended::
     PASS  faults       5 of 5 items passed, 499 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+
+Release-3: trim round and min models
+------------------------------------
+
+Release-3 is one ``make signoff THREADS=14`` from a clean checkout of commit
+475641d with an empty build folder: the flow of release-2 with the trim round
+(``runs/eco.rst``), the min timing models and the model check in
+``make checks``, and the views committed from a build of the same flow. It took
+69.2 minutes, 39.7 to GDS and views (detailed routing 9.2 minutes, the first
+ECO round 6.5, the trim round 4.7) and 29.5 of sign-off and own checks. It
+ended::
+
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  slack        45 of 45 items passed, 104 s
+    PASS  faults       6 of 6 items passed, 484 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    PASS check-models
+    checks passed
+
+``rebuilt`` compared the committed abstract and ten models with those of the
+clean build, which were equal to the byte. The trim round found one endpoint at
+FF below 5 ps, inserted one hold buffer and routed its two nets in 153 s with
+no marker; the shift session found none. Against release-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - release-2
+     - release-3
+   * - setup, func SS / TT / FF
+     - +12.3 / +151.1 / +227.2 ps
+     - +12.3 / +151.1 / +227.2 ps
+   * - hold, func SS / TT / FF
+     - +21.0 / +11.6 / +0.8 ps
+     - +21.0 / +18.5 / +8.3 ps
+   * - hold, shift SS / TT / FF
+     - +18.0 / +11.6 / +0.8 ps
+     - +18.0 / +16.3 / +8.3 ps
+   * - slew at SS
+     - worst 285.7 ps
+     - worst 285.7 ps
+   * - cells placed
+     - 50,518
+     - 50,519
+   * - cell area
+     - 7,519.7 µm²
+     - 7,519.8 µm²
+   * - utilization, final
+     - 54.9%
+     - 54.9%
+   * - IR drop VDD / VSS
+     - 2.26 / 1.30%
+     - 2.26 / 1.30%
+   * - power, workload at TT
+     - 59.8 mW
+     - 59.8 mW
+   * - model check, largest difference
+     - output hold +25.4 ps (SS), failed
+     - setup +2.9 ps, hold -2.9 ps (SS), passed
+
+The model check compared 3,376 port slacks over the four model pairs. The
+14 ports whose worst path in flat timing is on a divided clock, which the
+models leave out, are listed by the check and not compared on that path. The
+fault ``model_without_arc`` (the arc of ``eq_tvalid`` taken out of the fast
+models) failed the check, as ``faults`` shows. Not rerun here: the lock, which
+needs the locked limits beside the checkout.

@@ -10,7 +10,7 @@ cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
 ![Routed layout](doc/images/orxeq_layout.png)
 
-The picture is the final database of run release-2 (`make picture`), with the
+The picture is the final database of run release-3 (`make picture`), with the
 standard cells coloured by unit: FIR green, spectral estimator yellow, solver
 cyan, capture magenta, register port red and clock and reset block blue. Grey
 cells are fill, taps and clock buffers. The macros are labelled by role:
@@ -21,30 +21,31 @@ northeast corner.
 
 ## Status
 
-Release 1.0 is commit 5402ee3 with the records, views and documents that
-follow it. One `make signoff THREADS=14` from a clean checkout of that commit,
-with an empty build folder (run release-2, 63.5 minutes), rebuilt every stage
-to GDS, the ECO included, and ended:
+Release 1.1 is commit 475641d with the records that follow it. One
+`make signoff THREADS=14` from a clean checkout of that commit, with an empty
+build folder (run release-3, 69.2 minutes), rebuilt every stage to GDS, both
+ECO rounds included, and ended:
 
-    PASS  faults       5 of 5 items passed, 536 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  faults       6 of 6 items passed, 484 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS orxeq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    PASS check-models
     checks passed
 
-`lock` is not applicable in a checkout that has no locked limits beside it.
-The release run, `signoff run signoff/orxeq.toml --release` on the same build
-from the project's folder at commit 231f82e (the recorded figures, the
-committed views and the pending list in place), compared the record, the lock
-and the committed views and ended:
+`lock` is not applicable in a checkout that has no locked limits beside it,
+and `record` only writes the figures in a run with `--record`. The release run
+on the same build is recorded in `runs/signoff.rst`. The project's own checks
+(`make checks`) passed in the same run: the four-state reset run, the scan
+shift through all 16 chains, clock insertion and skew in both modes at SS and
+FF, the Vt share, the floorplan check and the model check. `signoff/pending`
+is empty. The design is signed off.
 
-    PASS  rebuilt      6 of 6 items passed, 0 s
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
-
-The project's own checks (`make checks`) passed in the same run: the four-state
-reset run, the scan shift through all 16 chains, clock insertion and skew in
-both modes at SS and FF, the Vt share and the floorplan check. The design is
-signed off.
+Release 1.0 (commit 5402ee3, run release-2) was signed off with the model
+check's miss on output hold listed as open. Release 1.1 adds the min models
+that close it, and a trim round, a second ECO round on the routed and
+extracted result that takes FF hold from +0.8 to +8.3 ps in both modes
+(`runs/eco.rst`).
 
 The RTL was frozen at commit eafb68d. One change followed, with the sign-off
 timing report of run route-3 as its reason: the FIR takes a tap copy that waits
@@ -52,27 +53,29 @@ for a frame boundary from the registered frame end, so `eq_tready` no longer
 enables the 896 active tap registers (ORXEQ specification, Inverse FIR).
 
 Closed: the RTL, testbench, coverage and mutants; scan; clock trees; routing to
-GDS; the incremental ECO on the routed database (`runs/eco.rst`); setup, hold,
-slew and every other sign-off check in both modes at every corner; the
-hand-off views with shift-mode models; the integration notes
-(`doc/integration.rst`); a directed test written from the interface
-specification (`tests/directed/`).
+GDS; the incremental ECO and the trim round on the routed database; setup,
+hold, slew and every other sign-off check in both modes at every corner; the
+hand-off views with shift-mode and min models and their check against flat
+timing; the integration notes (`doc/integration.rst`); a directed test written
+from the interface specification (`tests/directed/`).
 
-Since release 1.0, the flow has a trim round, a second ECO round on the routed
-and extracted result that repairs hold at FF to 5 ps (`runs/eco.rst`, run
-trim-1 on the release-2 database: FF hold from +0.8 to +8.3 ps, setup
-unchanged), and each timing model has a min model for the early paths
-(`doc/integration.rst`, Min models). The model check now passes on the
-release-2 database in all four models, within 2.9 ps, and is part of
-`make checks`; `signoff/pending` is empty. The committed views in `views/` come
-from a build of this flow that stopped at the views. The figures below are
-those of release 1.0 until the sign-off run of this flow is recorded. Other
-weaknesses that pass their limits: the worst setup path at SS still starts at
-`eq_tready` (+12.3 ps, into the pass control).
+Open: nothing on the pending list. Weaknesses that pass their limits:
+
+- The worst setup path at SS still starts at `eq_tready` (+12.3 ps, into the
+  pass control).
+- Hold at FF has 8.3 ps to spare in both modes, the trim round's 5 ps target
+  plus what routing gave back.
+- Three control mutants survive the top-level testbench (sign-off `mutants`,
+  85% against 70%), because none can change a port of the top. Unit
+  testbenches catch each of them (`doc/verification.rst`, Coverage and
+  mutants).
+- The timing models leave out the paths of the divided clocks, which have no
+  port to refer to, so 14 ports (the resets and the scan ports of the divided
+  chains) have their worst flat path outside the models.
 
 ## Targets
 
-Every figure comes from run release-2 (commit 5402ee3): the sign-off run unless
+Every figure comes from run release-3 (commit 475641d): the sign-off run unless
 the source says otherwise.
 
 | Target | Limit | Measured | Source |
@@ -80,8 +83,8 @@ the source says otherwise.
 | Estimate, trigger to loaded taps | at most 20,000 clk_div4 cycles | 18,847 | bench workload run, sign-off `goals` |
 | Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | bench workload run, sign-off `goals` |
 | Setup WNS, func, 5% OCV | 0 ps | SS +12.3, TT +151.1, FF +227.2 ps | sign-off `slack` |
-| Hold WNS, func | 0 ps | SS +21.0, TT +11.6, FF +0.8 ps | sign-off `slack` |
-| Hold WNS, shift (scan capture included) | 0 ps | SS +18.0, TT +11.6, FF +0.8 ps | sign-off `slack` |
+| Hold WNS, func | 0 ps | SS +21.0, TT +18.5, FF +8.3 ps | sign-off `slack` |
+| Hold WNS, shift (scan capture included) | 0 ps | SS +18.0, TT +16.3, FF +8.3 ps | sign-off `slack` |
 | Slew | 320 ps | worst 285.7 ps at SS, no pin over | sign-off `electrical` |
 | Insertion delay at SS, routed | 350 ps clk_fast, 420 ps divided | 334.5 / 343.0 / 329.5 ps (late, with derates) | `make checks` |
 | Skew at SS, routed | 80 ps within and across | 39.6 / 63.1 / 51.8 within, 63.1 clk_div2 to clk_fast, 56.7 clk_div4 to clk_fast | `make checks` |
@@ -94,30 +97,35 @@ the source says otherwise.
 | Utilization | 52% at freeze | 52.2% placed, 54.9% final | `make checks` |
 | Outline | 25,654 to 25,657 µm² | 201.312 × 127.44 µm die, 25,655 µm² | sign-off `goals` |
 | Signal layers | M1 to M7 | none above M7 | sign-off `routing` |
-| Cells | about 50,000 placed | 47,923 synthesized, 50,518 placed in the final layout | sign-off `size`, `placement` |
+| Cells | about 50,000 placed | 47,923 synthesized, 50,519 placed in the final layout | sign-off `size`, `placement` |
+| Timing models against flat timing | within 5 ps at every port | setup +2.9 ps, hold -2.9 ps at most | `make checks` (model check) |
 | Line and branch coverage | 90% | 99.1% lines, 98.1% branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 100%, 85% | sign-off `mutants` |
 
 ## Rebuild
 
 `make signoff` rebuilds everything from the committed files into `build/orxeq/`
-and runs the sign-off command and the own checks. Run release-2 took 63.5
-minutes with `THREADS=14` on 15 cores: 39 minutes to GDS and views (detailed
-routing 12 minutes, the ECO 8 minutes) and 24 minutes of sign-off and own
-checks. Detailed routing peaks at about 11 GB of memory. Run route-6, routed
-with 6 threads, gave the same slack to 0.1 ps.
+and runs the sign-off command and the own checks. Run release-3 took 69.2
+minutes with `THREADS=14` on 15 cores: 39.7 minutes to GDS and views (detailed
+routing 9.2 minutes, the first ECO round 6.5, the trim round 4.7) and 29.5
+minutes of sign-off and own checks. Detailed routing peaks at about 11 GB of
+memory. The clean build of release-3 gave the same database as the build from
+which the committed views were taken, to the byte in every view.
 
 ## Hand-off views
 
 `make views` writes the views of the final database into `build/orxeq/views/`:
 the abstract `orxeq.lef`, Liberty models of the functional mode at SS, TT and
 FF (`orxeq_slow.lib`, `orxeq_typical.lib`, `orxeq_fast.lib`) and of the shift
-mode at SS and FF (`orxeq_shift_slow.lib`, `orxeq_shift_fast.lib`), each written
-in a session with its own corner alone, the constraints, the routed netlist, the
-SPEF and the GDS with the SRAMs as black boxes. The abstract and the models are
-also committed in `views/` (`make commit-views`), and sign-off's `rebuilt`
-check compares them with the rebuilt ones. `make check-models` times each model
-at the ports against flat timing of the same database.
+mode at SS and FF (`orxeq_shift_slow.lib`, `orxeq_shift_fast.lib`), each with a
+min model (`orxeq_slow_min.lib` and so on) for the early paths, the
+constraints, the routed netlist, the SPEF and the GDS with the SRAMs as black
+boxes. Each model is written in a session with its own corner alone. The chip
+reads a model with `read_liberty -max` and its min model with
+`read_liberty -min` (`doc/integration.rst`, Min models). The abstract and the
+models are also committed in `views/` (`make commit-views`), and sign-off's
+`rebuilt` check compares them with the rebuilt ones. `make check-models` times
+each model pair at the ports against flat timing of the same database.
 
 ## Tools
 
@@ -133,11 +141,11 @@ at the ports against flat timing of the same database.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `final` | the flow stages, each saving its database in `build/orxeq/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `trim`, `final` | the flow stages, each saving its database in `build/orxeq/` |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
-| `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, floorplan |
+| `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, model check, floorplan |
 | `make views` | hand-off views in `build/orxeq/views/` (LEF, Liberty per corner and mode, SDC, netlist, SPEF, GDS) |
-| `make check-models` | the timing models against flat timing at the ports |
+| `make check-models` | the timing models and min models against flat timing at the ports |
 | `make commit-views` | copies the abstract and the models into `views/` |
 | `make check-floorplan` | holds a database to the floorplan targets |
 | `make bench` | the testbench through `signoff run --only bench` |
