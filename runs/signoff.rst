@@ -343,5 +343,15 @@ The model check compared 3,376 port slacks over the four model pairs. The
 14 ports whose worst path in flat timing is on a divided clock, which the
 models leave out, are listed by the check and not compared on that path. The
 fault ``model_without_arc`` (the arc of ``eq_tvalid`` taken out of the fast
-models) failed the check, as ``faults`` shows. Not rerun here: the lock, which
-needs the locked limits beside the checkout.
+models) failed the check, as ``faults`` shows. The lock was not compared in
+this run, since the clean checkout had no locked limits beside it.
+
+The release run, ``signoff run signoff/orxeq.toml --release`` on the build of
+release-3 from the project's folder at commit 3703809, with the figures above
+recorded and the pending list empty, took 19.8 minutes and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  faults       6 of 6 items passed, 598 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels

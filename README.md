@@ -34,8 +34,18 @@ ECO rounds included, and ended:
     checks passed
 
 `lock` is not applicable in a checkout that has no locked limits beside it,
-and `record` only writes the figures in a run with `--record`. The release run
-on the same build is recorded in `runs/signoff.rst`. The project's own checks
+and `record` only writes the figures in a run with `--record`. The release run,
+`signoff run signoff/orxeq.toml --release` on the same build from the
+project's folder at commit 3703809 (the recorded figures in place), compared the
+lock, the record and the committed views and ended:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  faults       6 of 6 items passed, 598 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+
+The project's own checks
 (`make checks`) passed in the same run: the four-state reset run, the scan
 shift through all 16 chains, clock insertion and skew in both modes at SS and
 FF, the Vt share, the floorplan check and the model check. `signoff/pending`
