@@ -45,11 +45,10 @@ lock, the record and the committed views and ended:
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
 
-The project's own checks
-(`make checks`) passed in the same run: the four-state reset run, the scan
-shift through all 16 chains, clock insertion and skew in both modes at SS and
-FF, the Vt share, the floorplan check and the model check. `signoff/pending`
-is empty. The design is signed off.
+The project's own checks (`make checks`) passed in the clean run: the
+four-state reset run, the scan shift through all 16 chains, clock insertion and
+skew in both modes at SS and FF, the Vt share, the floorplan check and the
+model check. `signoff/pending` is empty. The design is signed off.
 
 Release 1.0 (commit 5402ee3, run release-2) was signed off with the model
 check's miss on output hold listed as open. Release 1.1 adds the min models
