@@ -242,26 +242,32 @@ SIGNOFF_SPEF = build/signoff_full/parasitics/CORNER.spef
 FINAL_SPEF = $(if $(wildcard $(subst CORNER,SS,$(SIGNOFF_SPEF))),$(SIGNOFF_SPEF),$(wildcard $(BUILD)/6_final.spef))
 CLOCK_SPEF ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_SPEF),)
 
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+
 four-state:
-	bash scripts/four_state.sh
+	RTL_FILES=$(RTL_FILES) FOUR_STATE_WORK=$(BUILD)/checks/four_state bash scripts/four_state.sh
 
 scan-shift:
-	bash scripts/scan_shift.sh $(SCAN_ODB)
+	SCAN_CHAINS=$(SCAN_CHAINS) SCAN_WORK=$(BUILD)/checks/scan bash scripts/scan_shift.sh $(SCAN_ODB)
 
 check-clocks:
-	CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_WORK=$(BUILD)/checks/clocks FLOW_HOME=$(FLOW_HOME) \
 	  openroad -threads 1 -no_splash -exit scripts/check_clocks.tcl
 
 check-vt:
 	CHECK_ODB=$(VT_ODB) openroad -threads 1 -no_splash -exit scripts/check_vt.tcl
 
 # Every check runs even after another has failed. The model check builds the views first.
+# An ECO has no placement stage of its own, so CHECK_PLACED is empty there.
+CHECK_PLACED ?= $(BUILD)/4_place.odb
 checks:
 	@failed=""; \
 	for target in four-state scan-shift check-clocks check-vt check-models; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(BUILD)/4_place.odb || failed="$$failed check-floorplan"; \
+	if [ -n "$(CHECK_PLACED)" ]; then \
+	  $(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(CHECK_PLACED) || failed="$$failed check-floorplan"; \
+	fi; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(VT_ODB) CHECK_UTILIZATION=report \
 	  || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -271,12 +277,99 @@ $(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $
 	$(call stage,FLOW_CORNERS=slow STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)
 
 # SIGN-OFF
-# The whole run: every stage to GDS, the sign-off command on the final database with its
-# figures recorded in runs/signoff.csv, and the project's own checks
+# The whole run: every stage of release 1.1 to GDS and the ECO on its result, the sign-off
+# command on both final databases with their figures recorded in runs/signoff.csv, and the
+# project's own checks on both. The ECO is built while release 1.1 is signed off; its own
+# sign-off waits for the first to end, since both write the record.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds views
-	status=0; \
-	signoff run signoff/orxeq.toml --record --out build/signoff_full || status=1; \
-	$(MAKE) checks || status=1; \
+	@status=0; \
+	signoff run signoff/orxeq.toml --record --out build/signoff_full > build/signoff_full.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
+	wait $$release || status=1; \
+	tail -n 40 build/signoff_full.log; \
+	if [ $$status -eq 0 ]; then \
+	  signoff run signoff/orxeq_eco1.toml --record --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
+	  $(MAKE) checks || status=1; \
+	  wait $$eco || status=1; \
+	  tail -n 40 build/signoff_eco1.log; \
+	  $(MAKE) --no-print-directory eco1-checks || status=1; \
+	fi; \
 	exit $$status
 include flow/views.mk
+
+# FUNCTIONAL ECO
+# Release 1.1's final database is the start. The changed RTL and tests are a patch in eco/,
+# applied to a copy; the copy is synthesized with the same script and compared with release
+# 1.1's netlist, and the cones that differ are brought into the routed database. Repair and
+# routing then run in the ECO sessions, on the changed nets only.
+START_BUILD = build/orxeq
+ECO_NAME = orxeq_eco1
+ECO_BUILD = build/$(ECO_NAME)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_COPIED = $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/directed/* tests/unit/*/* tests/four_state/*) \
+	flow/rtl_files.txt design.json
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib.gz)) \
+	$(wildcard $(NLDM)/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib) \
+	$(addprefix $(NLDM)/,fakeram_256x64.lib fakeram7_128x64.lib fakeram7_256x32.lib)
+ECO_ROUTED = eco_3_route
+
+.PHONY: eco1 eco1-source
+eco1-source: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: eco/$(ECO_NAME).patch $(ECO_COPIED)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents rtl tb tests flow/rtl_files.txt $(ECO_SRC)
+	patch -p1 -d $(ECO_SRC) < eco/$(ECO_NAME).patch
+	sed 's#^rtl/#$(ECO_SRC)/rtl/#' flow/rtl_files.txt > $(ECO_BUILD)/rtl_files.txt
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' design.json > $(ECO_SRC)/design.json
+	touch $@
+
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES=$(ECO_BUILD)/rtl_files.txt ROUTED=$(ECO_ROUTED)
+
+.PHONY: eco1-views eco1-checks eco1-commit-views
+eco1: $(START_BUILD)/6_final.gds $(ECO_SRC)/patched
+	$(ECO_MAKE) synth
+	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
+
+eco1-views: eco1
+	$(ECO_MAKE) views
+
+eco1-commit-views: eco1
+	$(ECO_MAKE) commit-views COMMIT_DIR=views/$(ECO_NAME)
+
+# The ECO keeps release 1.1's scan chains, and its clock check reads the ECO's sign-off parasitics
+eco1-checks: eco1
+	$(ECO_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt \
+	  SIGNOFF_SPEF=build/signoff_eco1/parasitics/CORNER.spef
+
+$(BUILD)/eco_patch.tcl: $(START_BUILD)/1_synth.v $(BUILD)/1_synth.v flow/eco_patch.py
+	@mkdir -p $(BUILD)/reports
+	python3 flow/eco_patch.py $(START_BUILD)/1_synth.v $(BUILD)/1_synth.v $@ $(BUILD)/reports/eco_patch.txt \
+	  $(ECO_LIBERTY)
+
+$(BUILD)/eco_1_function.odb: $(START_BUILD)/6_final.odb $(BUILD)/eco_patch.tcl flow/eco_function.tcl
+	$(call stage,ECO_START=$(START_BUILD)/6_final.odb ECO_PATCH=$(BUILD)/eco_patch.tcl ECO_OUT=eco_1_function \
+	  $(OPENROAD) flow/eco_function.tcl,eco_1_function)
+
+ECO_FROZEN = ECO_FROZEN=$(BUILD)/eco_1_function_start_cells.txt ECO_SPEF=$(START_BUILD)/6_final.spef
+$(BUILD)/eco_2_setup.odb: $(BUILD)/eco_1_function.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=slow ECO_PHASE=setup ECO_IN=eco_1_function ECO_OUT=eco_2_setup $(ECO_FROZEN) \
+	  $(OPENROAD) flow/eco.tcl,eco_2_setup)
+$(BUILD)/eco_2_hold.odb: $(BUILD)/eco_2_setup.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=fast ECO_PHASE=hold ECO_IN=eco_2_setup ECO_OUT=eco_2_hold $(ECO_FROZEN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,eco_2_hold)
+$(BUILD)/eco_2_shift.odb: $(BUILD)/eco_2_hold.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=eco_2_hold ECO_OUT=eco_2_shift $(ECO_FROZEN) \
+	  SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(OPENROAD) flow/eco.tcl,eco_2_shift)
+$(BUILD)/eco_3_route.odb: $(BUILD)/eco_2_shift.odb flow/eco.tcl
+	$(call eco_route,eco_2_shift,eco_3_route)
+
+# The except list of the ECO's frozen table names the cells that the patch removed. This
+# prints it from the build, for signoff/orxeq_eco1.toml.
+.PHONY: eco1-except
+eco1-except:
+	@awk 'BEGIN { printf "except = [" } { printf "%s\"%s\"", (NR > 1 ? ", " : ""), $$1 } END { print "]" }' \
+	  $(ECO_BUILD)/eco_1_function_removed.txt | fold -s -w 96 | sed "s/ *$$//"

@@ -190,7 +190,9 @@ Registers
 
 Addresses are word addresses. Unlisted addresses and the bits outside the
 listed fields read 0 and ignore writes. Writes to unlisted addresses and to
-``ID``, ``SCALE`` and ``CONFIG`` are ignored without setting ``CMD_REJECTED``.
+``ID``, ``SCALE`` and ``CONFIG`` are ignored. Revision 1 records each of these
+writes in ``CMD_REJECTED``, and revision 0 leaves no trace of them (see
+Revisions below).
 "Static" registers can be written only while no estimate is running or pending
 (``ESTIMATE_BUSY`` and ``START_PENDING`` low). A write to a static register,
 to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
@@ -257,8 +259,8 @@ to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
    * - 0x000A
      - ``CONFIG``
      - RO
-     - MAC_LANES
-     - 1:0 number of FIR lanes (``MAC_LANES``)
+     - MAC_LANES + 16 × revision
+     - 1:0 number of FIR lanes (``MAC_LANES``), 7:4 ``REVISION`` (0 or 1)
    * - 0x0100 to 0x011F
      - ``TAP[k]``
      - RW
@@ -318,7 +320,8 @@ to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
    * - 13
      - ``CMD_REJECTED``
      - sticky
-     - a command or write was ignored
+     - a command or write was ignored (in revision 0, not for writes to
+       ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address)
    * - 14
      - ``START_DEFERRED``
      - sticky
@@ -336,7 +339,8 @@ Commands
 --------
 
 A ``CTRL`` write with more than one command bit set is ignored and sets
-``CMD_REJECTED``. A write of 0 does nothing.
+``CMD_REJECTED``. A write with none of bits 2:0 set does nothing and sets no
+status bit, in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +431,20 @@ Meeting requests
      - ignored, ``CMD_REJECTED``, since the SRAMs hold parts of two captures
    * - ``FIR_START`` before any capture has completed since ``rst_fast_n``
      - ignored, ``CMD_REJECTED``
+   * - Write to ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address, at any
+       time (an estimate running or pending included)
+     - ignored. Revision 1 sets ``CMD_REJECTED``, revision 0 sets nothing.
+       A read of these addresses never sets a status bit.
+   * - Rejected write after a ``STATUS`` write that clears ``CMD_REJECTED``
+     - The port serves one transfer at a time, so the clear has taken effect
+       before the rejected write is performed, and the bit reads 1 after the
+       second transfer. With its enable set, ``cfg_irq`` follows each change
+       within 4 clk_cfg cycles. The order is free for whether it shows a low
+       pulse between the two transfers: a master that starts the second
+       transfer at once can see ``cfg_irq`` stay high.
+   * - Rejected write in the clk_fast cycle of another ``STATUS`` event
+       (``CAPTURE_GAP``, ``DONE``, ``FRAME_DONE``)
+     - both bits are set
 
 Resets
 ------
@@ -466,3 +484,38 @@ side never takes the undefined request of a clk_cfg side not yet reset.
      - Every register returns to its reset value.
    * - Stream samples during ``rst_fast_n``
      - dropped, not counted
+   * - Write to ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address started
+       during ``rst_fast_n``
+     - served as any transfer started then. In revision 1 it sets
+       ``CMD_REJECTED`` on the registers out of reset, so the bit reads 1
+       afterwards.
+   * - Such a write abandoned by ``rst_cfg_n``
+     - its access may or may not have taken effect, so ``CMD_REJECTED`` may or
+       may not be set in revision 1
+
+Revisions
+---------
+
+Two revisions of the block exist. Both have the same ports, timing and register
+map, and differ only in the two points of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Build
+     - ``CONFIG`` bits 7:4
+     - Write to ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address
+   * - 0
+     - release 1.1 (``orxeq``)
+     - 0
+     - ignored, no status bit and no interrupt
+   * - 1
+     - release 1.2 (``orxeq_eco1``)
+     - 1
+     - ignored, sets ``CMD_REJECTED`` and raises ``cfg_irq`` where its enable
+       is set
+
+A ``CTRL`` write of 0 stays a silent no-op in revision 1, ``DROP_COUNT`` keeps its
+write-clear, reads keep no side effects, and the handshake's acknowledge timing is
+unchanged. Software tells the revisions apart by ``CONFIG`` bits 7:4.

@@ -154,6 +154,38 @@ proc load_parasitics {spef} {
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
 set_macro_extension 2
 
+# FUNCTIONAL ECO
+# After a functional patch, the cells of the start database are not touched, and only the
+# nets that the patch changed can be buffered. The marks are taken off before the database
+# is written.
+set frozen_marks {}
+if {[info exists ::env(ECO_FROZEN)] && $::env(ECO_FROZEN) ne ""} {
+  set list [open $::env(ECO_FROZEN)]
+  set start_cells [dict create]
+  foreach name [split [string trim [read $list]] \n] { dict set start_cells $name 1 }
+  close $list
+  set open_nets [dict create]
+  set list [open $out/$in.nets]
+  foreach name [split [string trim [read $list]] \n] { dict set open_nets $name 1 }
+  close $list
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend frozen_marks $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $open_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend frozen_marks $net
+    }
+  }
+  puts "eco: [llength $frozen_marks] cells and nets of the start database are not touched"
+}
+proc release_marks {} {
+  foreach object $::frozen_marks { $object setDoNotTouch 0 }
+}
+
 # Nets touched by the earlier phases
 proc touched_before {} {
   set file $::out/$::env(ECO_IN).nets
@@ -188,7 +220,7 @@ if {$phase in {setup hold}} {
     foreach iterm [$scan_enable getITerms] {
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set port_only 0 }
     }
-    if {!$port_only || [llength [$scan_enable getITerms]] != 1} {
+    if {![llength $frozen_marks] && (!$port_only || [llength [$scan_enable getITerms]] != 1)} {
       set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buffer \
         -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMin] / 1000.0 + 1.0}]]
@@ -216,6 +248,7 @@ if {$phase in {setup hold}} {
   puts "eco $phase: [llength $touched] nets touched, [destroy_wires $touched] wires destroyed"
   global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
   write_touched $touched
+  release_marks
   write_db $out/$result.odb
   exit
 }
@@ -276,4 +309,5 @@ filler_placement $fill_cells
 global_connect
 require_legal_placement ${result}
 
+release_marks
 write_db $out/$result.odb

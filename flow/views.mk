@@ -66,10 +66,11 @@ check-models: $(if $(CHECK_MODELS_DIR),,$(CHECKED_MODELS))
 
 # COMMITTED VIEWS
 # The abstract and the models that integration reads are kept in views/, where sign-off
-# compares them with the rebuilt ones
+# compares them with the rebuilt ones. The ECO's are kept in views/orxeq_eco1/.
 COMMITTED_VIEWS = orxeq.lef $(MODELS)
+COMMIT_DIR ?= views
 
 .PHONY: commit-views
 commit-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	for view in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$view views/$$view; done
+	@mkdir -p $(COMMIT_DIR)
+	for view in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$view $(COMMIT_DIR)/$$view; done

@@ -30,7 +30,7 @@ if {![info exists ::env(CHECK_CLOCKS_SESSION)]} {
       exit 1
     }
   }
-  set work $root/build/checks/clocks
+  set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "$root/build/checks/clocks"}]
   file mkdir $work
   puts "database $database, parasitics [expr {$spef eq {} ? {estimated from placement} : $spef}]"
   puts "late arrivals with the SDC's derates, in ps"

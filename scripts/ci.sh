@@ -46,6 +46,13 @@ step early signoff_step signoff/orxeq.toml --early build/orxeq/4_place.odb
 step floorplan env CHECK_ODB=build/orxeq/4_place.odb \
   openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
+# SIGN-OFF OF THE ECO'S SOURCES
+# The patched RTL and testbench of the functional ECO, in a copy made by make
+step eco_source make eco1-source
+step eco_unit_regs bash build/orxeq_eco1/src/tests/unit/regs/run.sh
+step eco_directed bash build/orxeq_eco1/src/tests/directed/run.sh
+step eco_sources signoff_step signoff/orxeq_eco1.toml --only design,bench --out build/signoff_ci_eco1
+
 if wait $sources_pid; then
   passed=$((passed + 1))
   echo "PASS  signoff lock, design, bench, coverage, mutants"

@@ -2,7 +2,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/checks/four_state
+work=${FOUR_STATE_WORK:-build/checks/four_state}
 rtl_files=${RTL_FILES:-flow/rtl_files.txt}
 mkdir -p "$work"
 

@@ -2,7 +2,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/checks/scan
+work=${SCAN_WORK:-build/checks/scan}
 database=${1:-${SCAN_ODB:-build/orxeq/5_1_scan.odb}}
 chains=${SCAN_CHAINS:-build/orxeq/reports/scan_chains.txt}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM

@@ -1,0 +1,32 @@
+include = ["signoff/orxeq.limits.toml", "signoff/orxeq.block.toml"]
+design = "build/orxeq_eco1/src/design.json"
+patience = 4
+
+[vars]
+build = "build/orxeq_eco1"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+# RELEASE 1.1 AS THE START
+[frozen]
+start = "build/orxeq/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The cells that the patch removed, as make eco1-except prints them
+except = ["_68704_", "_67658_", "_68693_", "_68702_", "_67657_", "_68687_", "_68689_",
+"_68692_", "_68700_", "_68701_", "place1935", "_67654_", "_67655_", "_67656_", "_68688_",
+"_68691_", "_67653_", "_67640_", "_67652_", "_67636_", "_67639_", "_67648_", "_67649_",
+"_67650_", "_67651_", "_67637_", "_67638_", "_67641_", "_67644_", "_67645_", "_67646_",
+"_67647_", "_67642_", "_67643_"]
+reason = "the cells listed are the cones that the patch replaces, removed once nothing reads them"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/orxeq_eco1/orxeq.lef"
+built = "$build/views/orxeq.lef"
+
+[[rebuilt]]
+committed = "views/orxeq_eco1/orxeq_*.lib"
+built = "$build/views/orxeq_*.lib"
