@@ -244,8 +244,11 @@ CLOCK_SPEF ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_SPEF),)
 
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 
+FOUR_STATE_BENCH ?= tests/four_state/four_state_tb.sv
+
 four-state:
-	RTL_FILES=$(RTL_FILES) FOUR_STATE_WORK=$(BUILD)/checks/four_state bash scripts/four_state.sh
+	RTL_FILES=$(RTL_FILES) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) FOUR_STATE_WORK=$(BUILD)/checks/four_state \
+	  bash scripts/four_state.sh
 
 scan-shift:
 	SCAN_CHAINS=$(SCAN_CHAINS) SCAN_WORK=$(BUILD)/checks/scan bash scripts/scan_shift.sh $(SCAN_ODB)
@@ -326,7 +329,11 @@ $(ECO_SRC)/patched: eco/$(ECO_NAME).patch $(ECO_COPIED)
 	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' design.json > $(ECO_SRC)/design.json
 	touch $@
 
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES=$(ECO_BUILD)/rtl_files.txt ROUTED=$(ECO_ROUTED)
+# The ECO's stages run with a thread count of their own, so that its routing repeats
+# whatever THREADS release 1.1 is built with
+ECO_THREADS ?= 8
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES=$(ECO_BUILD)/rtl_files.txt ROUTED=$(ECO_ROUTED) \
+	THREADS=$(ECO_THREADS)
 
 .PHONY: eco1-views eco1-checks eco1-commit-views
 eco1: $(START_BUILD)/6_final.gds $(ECO_SRC)/patched
@@ -342,7 +349,7 @@ eco1-commit-views: eco1
 # The ECO keeps release 1.1's scan chains, and its clock check reads the ECO's sign-off parasitics
 eco1-checks: eco1
 	$(ECO_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt \
-	  SIGNOFF_SPEF=build/signoff_eco1/parasitics/CORNER.spef
+	  SIGNOFF_SPEF=build/signoff_eco1/parasitics/CORNER.spef FOUR_STATE_BENCH=$(ECO_SRC)/tests/four_state/four_state_tb.sv
 
 $(BUILD)/eco_patch.tcl: $(START_BUILD)/1_synth.v $(BUILD)/1_synth.v flow/eco_patch.py
 	@mkdir -p $(BUILD)/reports

@@ -450,3 +450,22 @@
      expect_read(DELAY, 32'h0012_0034, "DELAY after a refused write");
      expect_read(SEGMENTS, 32'd7, "SEGMENTS after a refused write");
      if (shadow[3] !== 28'd0) fail("refused tap write reached the shadow set");
+--- a/tests/four_state/four_state_tb.sv
++++ b/tests/four_state/four_state_tb.sv
+@@ -11,6 +11,7 @@
+   localparam logic [15:0] ADDR_CONFIG     = 16'h000A;
+ 
+   localparam logic [31:0] ID_VALUE     = 32'h4F525845;
++  localparam logic [31:0] REVISION     = 32'h1;
+   localparam logic [31:0] IRQ_ALL      = 32'h00007F00;
+   localparam logic [31:0] CMD_START    = 32'h1;
+   localparam logic [31:0] CAPTURE_BUSY = 32'h1;
+@@ -205,7 +206,7 @@
+     read_expect("STATUS", ADDR_STATUS, 32'hFFFF_FFFF, 32'h0);
+     read_expect("ID", ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+     read_expect("SCALE", ADDR_SCALE, 32'hFFFF_FFFF, 32'h0);
+-    read_expect("CONFIG", ADDR_CONFIG, 32'hFFFF_FFFF, MAC_LANES);
++    read_expect("CONFIG", ADDR_CONFIG, 32'hFFFF_FFFF, MAC_LANES + (REVISION << 4));
+ 
+     write("IRQ_ENABLE", ADDR_IRQ_ENABLE, IRQ_ALL);
+     read_expect("IRQ_ENABLE", ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, IRQ_ALL);

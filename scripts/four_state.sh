@@ -4,6 +4,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=${FOUR_STATE_WORK:-build/checks/four_state}
 rtl_files=${RTL_FILES:-flow/rtl_files.txt}
+bench=${FOUR_STATE_BENCH:-tests/four_state/four_state_tb.sv}
 mkdir -p "$work"
 
 fail() {
@@ -20,7 +21,7 @@ mapfile -t rtl < <(grep -v '^\s*#' "$rtl_files" | grep -v '^\s*$')
 [ "${#rtl[@]}" -gt 0 ] || fail "$rtl_files lists no file"
 models=(tb/models/*.v tests/unit/models/AO22x2_ASAP7_75t_L.v tests/unit/models/ICGx2_ASAP7_75t_L.v
   tests/unit/models/INVx2_ASAP7_75t_L.v)
-for file in "${rtl[@]}" "${models[@]}" tests/four_state/four_state_tb.sv; do
+for file in "${rtl[@]}" "${models[@]}" "$bench"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -54,7 +55,7 @@ esac
 # Icarus stops at the first module it cannot elaborate, so the list below can be
 # shorter than the full set of unsupported constructs.
 iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb \
-  tests/four_state/four_state_tb.sv "${design[@]}" "${models[@]}" > "$work/compile.log" 2>&1
+  "$bench" "${design[@]}" "${models[@]}" > "$work/compile.log" 2>&1
 compile_status=$?
 if [ "$compile_status" -ne 0 ] || grep -q -E ': error:|assert:' "$work/compile.log"; then
   echo "Icarus Verilog ($(iverilog -V 2>&1 | head -n 1)) rejects these constructs:"

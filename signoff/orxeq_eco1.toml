@@ -30,3 +30,27 @@ built = "$build/views/orxeq.lef"
 [[rebuilt]]
 committed = "views/orxeq_eco1/orxeq_*.lib"
 built = "$build/views/orxeq_*.lib"
+
+# ECO TARGETS
+# Bounds from the patch: 127 cells of the patched cones and 15 boundary buffers, with 18
+# more for the repair sessions; the 34 dead cells; no start cell resized or moved; the 270
+# nets whose pins change, with half as many again for neighbours that the router moves
+[[goal]]
+figure = "cells_added"
+max = 160
+
+[[goal]]
+figure = "cells_removed"
+max = 34
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 405
