@@ -447,3 +447,25 @@ constraints without driving cells and derates. Ports whose worst path is on a
 divided clock are listed, since the models leave those paths out (above).
 The fault ``model_without_arc`` of the sign-off configuration takes the arc of
 ``eq_tvalid`` out of the fast models, and the check fails on it.
+
+Revision 1 (release 1.2)
+------------------------
+
+Release 1.2 is revision 1 of the block, built as the functional ECO
+``orxeq_eco1`` on release 1.1's routed database. It changes only which register
+writes set ``CMD_REJECTED`` and the ``REVISION`` field of ``CONFIG`` (ORXEQ
+interface specification, Revisions). Ports, pins, outline, keep-out, power grid,
+clock tree, scan chains and the placement of every release 1.1 cell are
+unchanged; sign-off's ``frozen`` check compares them with release 1.1's final
+database. The ECO adds 142 cells (the two changed cones and 15 buffers that
+isolate the start nets they read), removes the 34 cells of the old cones, and
+reroutes 375 nets.
+
+``make eco1`` builds it in ``build/orxeq_eco1/``, ``make eco1-views`` writes
+its views there as for release 1.1, and the abstract and the ten timing models
+are committed in ``views/orxeq_eco1/``. The abstract is equal to release 1.1's
+to the byte, so a chip floorplan made with release 1.1 takes release 1.2 as it
+is. The timing models differ from release 1.1's by less than 1 ps in every
+figure of ``summary.txt`` (run eco1-1); the chip reads those of
+``views/orxeq_eco1/`` with the netlist, SPEF and GDS of the ECO's build. The
+clock latencies, scan chains and keep-out given above hold for both revisions.

@@ -225,6 +225,42 @@ level before that side had been reset. The fast side now takes no request while
 the clk_cfg side is in reset, through a synchronizer of the asynchronously
 asserted clk_cfg release.
 
+Revision 1
+----------
+
+The functional ECO ``orxeq_eco1`` (revision 1) changes the RTL and four
+testbenches by the patch ``eco/orxeq_eco1.patch``, which ``make eco1-source``
+applies to a copy in ``build/orxeq_eco1/src/``. The test changes were written
+from the interface specification's Revisions section, without reading the
+patched RTL:
+
+- The top-level testbench checks in its ``regs`` run that writes to ``ID``,
+  ``SCALE``, ``CONFIG`` and five unlisted addresses each set ``CMD_REJECTED``
+  alone and raise ``cfg_irq`` within 4 clk_cfg cycles of ``cfg_ack``, that the
+  registers read back unchanged, that reads and a ``CTRL`` write of 0 set
+  nothing, that a clear followed at once by a rejected write leaves the bit
+  set, and that ignored writes during an estimate are recorded while the
+  estimate goes on. Its ``reset_fast`` run starts two such writes during
+  ``rst_fast_n``, and ``CONFIG`` reads ``REVISION`` 1 in every run that checks
+  reset values.
+- The directed test, the register unit test and the four-state testbench check
+  the same points at their own level.
+
+On release 1.1's RTL the changed checks fail, and only they: 34 in the
+top-level testbench (``regs``, ``reset_fast``, ``reset_both``), 33 in the
+directed test and 30 in the unit test, each on ``CMD_REJECTED``, ``cfg_irq`` or
+``REVISION``. Every other check passes on both revisions. CI runs the ECO's
+``design`` and ``bench`` checks, its unit and directed tests. ``make signoff``
+runs the whole sign-off of ``signoff/orxeq_eco1.toml`` (mutants and coverage of
+the patched RTL included) and the project checks on the ECO's database, the
+four-state run on the patched RTL with the patched bench.
+
+Not tested: a rejected write in the same clk_fast cycle as another ``STATUS``
+event (only the ``CTRL`` rejection is swept against a capture gap), a rejected
+write abandoned by ``rst_cfg_n``, whose outcome the specification leaves open,
+and whether ``cfg_irq`` pulses low between a clear and a rejected write that
+follows at once, where the order is free.
+
 Known weaknesses
 ----------------
 

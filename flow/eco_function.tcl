@@ -32,18 +32,21 @@ proc load_count {net} {
   return $loads
 }
 
-# START STATE
-# Pins, masters and places of every net, to find the nets whose wires must go
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+# Pins, masters and places of a net, to find the nets whose wires must go
+proc net_signature {net} {
   set items {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
   }
   foreach bterm [$net getBTerms] { lappend items [$bterm getName] }
-  dict set signatures [$net getName] [lsort $items]
+  return [lsort $items]
+}
+
+# START STATE
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set signatures [$net getName] [net_signature $net] }
 }
 
 # Fill gives way to the new cells. The shift session fills again, and the filler names
@@ -259,14 +262,8 @@ puts "eco function: largest legalization move [expr {$displacement / 1000.0}] um
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set items {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  foreach bterm [$net getBTerms] { lappend items [$bterm getName] }
   set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [lsort $items]} {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
     lappend touched $name
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }

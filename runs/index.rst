@@ -169,3 +169,14 @@ routing stages.
      - 0
      - 7,519.8 (cell area, sign-off)
      - :doc:`signoff`
+   * - eco1-1
+     - patched copy (revision 1) on release-3's final database, ECO flow of
+       commit 7f2b0cb with the fixes of 30f4f4e
+     - ECO routed and signed off, all passed but rebuilt and record
+     - +12.1 (clk_fast, SS, sign-off)
+     - 0
+     - +8.1 func FF, +8.1 shift FF (sign-off)
+     - 0
+     - 0
+     - 7,528.8 (cell area, sign-off)
+     - :doc:`eco1`

@@ -8,10 +8,18 @@ recursion in FP32, and filters the captured observation with those taps for the
 EVM and ACLR metrics block. It is one flat ASAP7 level of about 50,000 placed
 cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
+Release 1.2 is revision 1 of the block: a functional ECO, `orxeq_eco1`, on the
+routed database of release 1.1. Writes that the register port ignored without
+a trace now set `CMD_REJECTED` (and raise `cfg_irq` where its enable is set),
+so that a mistyped address is visible to firmware, and `CONFIG` bits 7:4 read
+the revision, 1 (ORXEQ interface specification, Revisions).
+
 ![Routed layout](doc/images/orxeq_layout.png)
 
-The picture is the final database of run release-3 (`make picture`), with the
-standard cells coloured by unit: FIR green, spectral estimator yellow, solver
+The picture is release 1.1's final database, run release-3 (`make picture`).
+The ECO adds 142 cells in a strip along the south edge, most of them among the
+register port's cells, and removes 34, which a picture of this size does not
+show. The standard cells are coloured by unit: FIR green, spectral estimator yellow, solver
 cyan, capture magenta, register port red and clock and reset block blue. Grey
 cells are fill, taps and clock buffers. The macros are labelled by role:
 capture SRAMs of the reference and observation streams in the west (cap ref,
