@@ -23,6 +23,11 @@ endef
 
 FORCE:
 
+# Release 1.1's database and views; the functional ECO is built by make eco1
+.DEFAULT_GOAL := all
+.PHONY: all
+all: $(BUILD)/6_final.gds views
+
 # Runs a stage with its log and its run time in $(BUILD)/logs
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
