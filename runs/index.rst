@@ -180,3 +180,14 @@ routing stages.
      - 0
      - 7,528.8 (cell area, sign-off)
      - :doc:`eco1`
+   * - release-4
+     - commit 30f4f4e, one ``make signoff`` from a clean checkout, both levels
+     - whole sign-off run of both levels, SIGNOFF PASS each, own checks passed
+       on both
+     - +12.3 release 1.1, +12.1 ECO (clk_fast, SS, sign-off)
+     - 0
+     - +8.3 release 1.1, +8.1 ECO, func and shift FF (sign-off)
+     - 0
+     - 0
+     - 7,519.8 and 7,528.8 (cell area, sign-off)
+     - :doc:`signoff`

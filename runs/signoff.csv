@@ -16,3 +16,20 @@ orxeq,setup_slack_ns,0.012306
 orxeq,synth_cells,47923
 orxeq,timed_endpoints,38634
 orxeq,wire_length_um,473680
+orxeq_eco1,bench_estimate_div4_cycles,18847
+orxeq_eco1,bench_mac_lanes,2
+orxeq_eco1,bench_output_interval_cycles,16
+orxeq_eco1,cell_area_um2,7528.81
+orxeq_eco1,core_area_um2,24253.7
+orxeq_eco1,die_area_um2,25655.2
+orxeq_eco1,excepted_endpoints,184
+orxeq_eco1,exceptions,12
+orxeq_eco1,hold_slack_ns,0.00814
+orxeq_eco1,max_delays_ns,0.888889
+orxeq_eco1,output_rate,32
+orxeq_eco1,period_ns,0.888889
+orxeq_eco1,power_mw,59.7604
+orxeq_eco1,setup_slack_ns,0.012072
+orxeq_eco1,synth_cells,47676
+orxeq_eco1,timed_endpoints,38634
+orxeq_eco1,wire_length_um,475753

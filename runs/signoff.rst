@@ -355,3 +355,58 @@ recorded and the pending list empty, took 19.8 minutes and ended::
     PASS  faults       6 of 6 items passed, 598 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+
+Release-4: release 1.2 with the functional ECO
+-----------------------------------------------
+
+Release-4 is one ``make signoff THREADS=14`` from a clean checkout of commit
+30f4f4e with an empty build folder. It rebuilt release 1.1 to GDS and views,
+signed it off while the functional ECO ``orxeq_eco1`` was built on its final
+database (``runs/eco1.rst``), then signed off the ECO beside release 1.1's own
+checks, and ran the own checks on the ECO's database. It took 119.6 minutes,
+with other work on the machine, and ended::
+
+    SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    checks passed
+    PASS  frozen       7 of 7 items passed, 227 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS orxeq_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    checks passed
+
+Release 1.1's final database was equal to the byte to release-3's, so the
+changes to ``flow/eco.tcl`` for the ECO, which act only with ``ECO_FROZEN`` set,
+leave it as it was. The ECO's final database was equal to the byte to the one
+of run eco1-1, and every committed view of both levels to the rebuilt one. The
+ECO's own checks: the four-state run on the patched RTL and bench, the scan
+shift through all 16 chains with release 1.1's chain list, clock insertion
+334.7 / 343.1 / 329.5 ps and skew at most 63.1 ps at SS, SLVT 5.13%, the model
+check (3,376 comparisons, setup +2.9 ps and hold -2.9 ps at most) and the
+floorplan check (54.9% of the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - orxeq (release 1.1)
+     - orxeq_eco1 (release 1.2)
+   * - setup, func SS / TT / FF
+     - +12.3 / +151.1 / +227.2 ps
+     - +12.1 / +150.7 / +227.1 ps
+   * - hold, func SS / TT / FF
+     - +21.0 / +18.5 / +8.3 ps
+     - +21.7 / +18.5 / +8.1 ps
+   * - hold, shift SS / TT / FF
+     - +18.0 / +16.3 / +8.3 ps
+     - +18.2 / +17.1 / +8.1 ps
+   * - cells placed
+     - 50,519
+     - 50,627
+   * - cell area
+     - 7,519.8 µm²
+     - 7,528.8 µm²
+   * - power, workload at TT
+     - 59.8 mW
+     - 59.8 mW
+   * - frozen figures
+     - not applicable
+     - 142 added, 34 removed, 0 resized, 0 moved, 375 nets rerouted
