@@ -410,3 +410,15 @@ floorplan check (54.9% of the core).
    * - frozen figures
      - not applicable
      - 142 added, 34 removed, 0 resized, 0 moved, 375 nets rerouted
+
+The release runs, ``signoff run signoff/orxeq.toml --release`` and
+``signoff run signoff/orxeq_eco1.toml --release`` side by side on the build of
+release-4 from the project's folder at commit cc7cbb4, with the figures above
+recorded and the pending list empty, took 33.7 and 22.6 minutes and ended::
+
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Both compared the lock (release 1.1's two locked files, and for the ECO the
+limits it includes), the record (19 of 19 figures each) and the committed views
+(11 of 11 each). The ECO's ``frozen`` passed again, 7 of 7.

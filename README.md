@@ -68,8 +68,22 @@ RTL and bench), the scan shift through all 16 chains, clock insertion and skew
 in both modes at SS and FF, the Vt share, the floorplan check and the model
 check. `signoff/pending` is empty. Both levels are signed off.
 
-The release runs of both configurations (`signoff run ... --release`) on
-release-4's build are recorded in `runs/signoff.rst`, Release-4.
+The release runs, `signoff run signoff/orxeq.toml --release` and
+`signoff run signoff/orxeq_eco1.toml --release` on release-4's build from the
+project's folder at commit cc7cbb4 (the recorded figures in place), compared the
+lock, the record and the committed views and ended:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  faults       6 of 6 items passed, 708 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 338 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
 
 ### What changed in release 1.2
 
