@@ -419,6 +419,5 @@ recorded and the pending list empty, took 33.7 and 22.6 minutes and ended::
     SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
 
-Both compared the lock (release 1.1's two locked files, and for the ECO the
-limits it includes), the record (19 of 19 figures each) and the committed views
-(11 of 11 each). The ECO's ``frozen`` passed again, 7 of 7.
+Both compared the lock (2 items for release 1.1, 1 for the ECO), the record
+(19 of 19 figures each) and the committed views (11 of 11 each). The ECO's ``frozen`` passed again, 7 of 7.
