@@ -2,8 +2,10 @@ Functional ECO orxeq_eco1
 =========================
 
 Run eco1-1 took the final database of release 1.1 (run release-3, a build
-equal to the byte to a clean one) through the functional ECO of commit 7f2b0cb
-and the fixes below, and signed it off with ``signoff/orxeq_eco1.toml``. The
+equal to the byte to a clean one) through the functional ECO flow of commit
+7f2b0cb, after the failures listed at the end had been fixed, and signed it off
+with ``signoff/orxeq_eco1.toml``. Run release-4 repeated it from a clean
+checkout and gave the same final database to the byte. The
 change is the register port's revision 1: writes that the port ignored without
 a trace set ``CMD_REJECTED``, and ``CONFIG`` bits 7:4 read 1 (ORXEQ interface
 specification, Revisions).
@@ -25,8 +27,8 @@ output port (``flow/eco_patch.py``, report ``eco_patch.txt``)::
 
 Synthesis of the patched RTL gives 247 cells fewer than release 1.1, and 4,730
 of the 8,313 endpoints have a cone of another structure, since ABC maps the
-whole flat netlist anew. A structural comparison would have copied more than
-half the design. Random values alone found only ``sticky[5]``, because the
+whole flat netlist anew. A structural comparison would have taken more than
+half of the endpoints for changed. Random values alone found only ``sticky[5]``, because the
 ``CONFIG`` read needs all 16 address bits to match. The SAT sweep of one miter
 in ABC (``fraig``) proved the other 8,311 equal, and the whole comparison took
 45 s. The two cones
@@ -51,7 +53,8 @@ every start cell locked::
 The three repair sessions of ``flow/eco.tcl`` found nothing to repair on the
 changed nets (setup at SS, hold at FF, hold in shift at SS and FF), so they
 changed no net. The routing session routed the 270 nets in 556 s with 8
-threads and ended with no marker::
+threads (743 s in release-4, with other work on the machine) and ended with no
+marker::
 
     eco route: 270 nets without wires
     [INFO DRT-0199]   Number of violations = 0.

@@ -171,7 +171,7 @@ routing stages.
      - :doc:`signoff`
    * - eco1-1
      - patched copy (revision 1) on release-3's final database, ECO flow of
-       commit 7f2b0cb with the fixes of 30f4f4e
+       commit 7f2b0cb
      - ECO routed and signed off, all passed but rebuilt and record
      - +12.1 (clk_fast, SS, sign-off)
      - 0
