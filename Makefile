@@ -8,8 +8,12 @@ CLOCK_PERIOD_PS ?= 888.889
 RTL := $(shell grep -v '^\s*\#' $(RTL_FILES) 2>/dev/null)
 OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 YOSYS = TMPDIR=/tmp yosys
+# Level settings: ports whose registers are placed at their pins, and an abstract whose pins
+# the floorplan keeps; both empty for release 1.1
+PORT_REGISTERS ?=
+PIN_LEF ?=
 STAGE_ENV = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow OUT_DIR=$(BUILD) RTL_FILES=$(RTL_FILES) \
-	SDC_FILE=$(SDC) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)
+	SDC_FILE=$(SDC) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) PORT_REGISTERS="$(PORT_REGISTERS)" PIN_LEF=$(PIN_LEF)
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage
 # depends on a stamp with its inputs' checksums, which is rewritten only when they differ.
@@ -50,7 +54,7 @@ $(eval $(call inputs_of,1_synth,flow/synth.tcl flow/platform.tcl $(RTL_FILES) $(
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth
 	$(call stage,$(YOSYS) -c flow/synth.tcl,1_synth)
 
-$(eval $(call inputs_of,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan_plan.tcl flow/platform.tcl))
+$(eval $(call inputs_of,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan_plan.tcl flow/platform.tcl $(PIN_LEF)))
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call stage,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
@@ -285,24 +289,29 @@ $(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $
 	$(call stage,FLOW_CORNERS=slow STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)
 
 # SIGN-OFF
-# The whole run: every stage of release 1.1 to GDS and the ECO on its result, the sign-off
-# command on both final databases with their figures recorded in runs/signoff.csv, and the
-# project's own checks on both. The ECO is built while release 1.1 is signed off; its own
-# sign-off waits for the first to end, since both write the record.
+# The whole run: every stage of release 1.1 to GDS and the ECO on its result, the 1,200 MHz
+# grade beside them from its own copy of the sources, the sign-off command on the three final
+# databases with their figures recorded in runs/signoff.csv (the command locks the file while
+# it writes), and the project's own checks on each.
 .PHONY: signoff
-signoff: $(BUILD)/6_final.gds views
-	@status=0; \
+signoff:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory grade-views > build/grade_build.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory $(BUILD)/6_final.gds views || status=1; \
 	signoff run signoff/orxeq.toml --record --out build/signoff_full > build/signoff_full.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
+	signoff run signoff/orxeq_eco1.toml --record --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
+	wait $$grade || { status=1; tail -n 20 build/grade_build.log; }; \
+	signoff run signoff/orxeq_1200.toml --record --out build/signoff_1200 > build/signoff_1200.log 2>&1 & speed=$$!; \
 	wait $$release || status=1; \
 	tail -n 40 build/signoff_full.log; \
-	if [ $$status -eq 0 ]; then \
-	  signoff run signoff/orxeq_eco1.toml --record --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
-	  $(MAKE) checks || status=1; \
-	  wait $$eco || status=1; \
-	  tail -n 40 build/signoff_eco1.log; \
-	  $(MAKE) --no-print-directory eco1-checks || status=1; \
-	fi; \
+	$(MAKE) checks || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 build/signoff_eco1.log; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	wait $$speed || status=1; \
+	tail -n 40 build/signoff_1200.log; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 include flow/views.mk
 
@@ -385,3 +394,46 @@ $(BUILD)/eco_3_route.odb: $(BUILD)/eco_2_shift.odb flow/eco.tcl
 eco1-except:
 	@awk 'BEGIN { printf "except = [" } { printf "%s\"%s\"", (NR > 1 ? ", " : ""), $$1 } END { print "]" }' \
 	  $(ECO_BUILD)/eco_1_function_removed.txt | fold -s -w 96 | sed "s/ *$$//"
+
+# SPEED GRADE AT 1,200 MHZ
+# Revision 1's RTL (release 1.2) with the timing patches of the grade, applied in order to a
+# copy, through the same stages as release 1.1 at the grade's period. The level keeps release
+# 1.2's pins and places the stream and output registers at their pins.
+GRADE_NAME = orxeq_1200
+GRADE_BUILD = build/$(GRADE_NAME)
+GRADE_SRC = $(GRADE_BUILD)/src
+GRADE_PATCHES ?= grade/orxeq_1200_tready.patch grade/orxeq_1200_welch.patch
+GRADE_PERIOD_PS = 833.333
+GRADE_THREADS ?= 8
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES=$(GRADE_BUILD)/rtl_files.txt \
+	CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) THREADS=$(GRADE_THREADS) PORT_REGISTERS='ref_* obs_* eq_*' \
+	PIN_LEF=views/orxeq_eco1/orxeq.lef
+
+.PHONY: grade grade-source grade-views grade-checks grade-commit-views
+grade-source: $(GRADE_SRC)/patched
+$(GRADE_SRC)/patched: eco/$(ECO_NAME).patch $(GRADE_PATCHES) $(ECO_COPIED)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r --parents rtl tb tests flow/rtl_files.txt $(GRADE_SRC)
+	patch -p1 -d $(GRADE_SRC) < eco/$(ECO_NAME).patch
+	for file in $(GRADE_PATCHES); do patch -p1 -d $(GRADE_SRC) < $$file || exit 1; done
+	sed 's#^rtl/#$(GRADE_SRC)/rtl/#' flow/rtl_files.txt > $(GRADE_BUILD)/rtl_files.txt
+	sed -e 's#"rtl/#"$(GRADE_SRC)/rtl/#' -e 's#"tb/#"$(GRADE_SRC)/tb/#' -e 's#0\.888889#0.833333#g' design.json \
+	  > $(GRADE_SRC)/design.json
+	touch $@
+
+grade: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) $(GRADE_BUILD)/6_final.gds
+
+grade-place: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) $(GRADE_BUILD)/4_place.odb
+
+grade-views: grade
+	$(GRADE_MAKE) views
+
+grade-commit-views: grade
+	$(GRADE_MAKE) commit-views COMMIT_DIR=views/$(GRADE_NAME)
+
+grade-checks: grade
+	$(GRADE_MAKE) checks SIGNOFF_SPEF=build/signoff_1200/parasitics/CORNER.spef \
+	  FOUR_STATE_BENCH=$(GRADE_SRC)/tests/four_state/four_state_tb.sv

@@ -1,21 +1,27 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-create_clock -name clk_fast -period 888.889 [get_ports clk_fast]
-set_clock_uncertainty -setup 26.667 [get_clocks clk_fast]
+# The clk_fast period is 888.889 ps at 1,125 MHz and 833.333 ps in the 1,200 MHz grade. Every
+# setup uncertainty is 3% of its clock's period, rounded to 1 fs.
+set fast_period 888.889
+if {[info exists ::env(CLOCK_PERIOD_PS)] && $::env(CLOCK_PERIOD_PS) ne ""} {
+  set fast_period $::env(CLOCK_PERIOD_PS)
+}
+create_clock -name clk_fast -period $fast_period [get_ports clk_fast]
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $fast_period}]] [get_clocks clk_fast]
 set_clock_uncertainty -hold 10 [get_clocks clk_fast]
 
 # The dividers are clock gates opened on every second and every fourth clk_fast edge, so
 # their outputs are generated clocks that share the clk_fast edges.
 create_generated_clock -name clk_div2 -source [get_ports clk_fast] -master_clock clk_fast \
   -edges {1 2 5} [get_pins u_clkrst.u_gate_div2.u_icg/GCLK]
-set_clock_uncertainty -setup 53.333 [get_clocks clk_div2]
+set_clock_uncertainty -setup [format %.3f [expr {0.06 * $fast_period}]] [get_clocks clk_div2]
 set_clock_uncertainty -hold 10 [get_clocks clk_div2]
 
 # Same for the divide-by-four gate
 create_generated_clock -name clk_div4 -source [get_ports clk_fast] -master_clock clk_fast \
   -edges {1 2 9} [get_pins u_clkrst.u_gate_div4.u_icg/GCLK]
-set_clock_uncertainty -setup 106.667 [get_clocks clk_div4]
+set_clock_uncertainty -setup [format %.3f [expr {0.12 * $fast_period}]] [get_clocks clk_div4]
 set_clock_uncertainty -hold 10 [get_clocks clk_div4]
 
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
@@ -89,21 +95,21 @@ set_output_delay {*}$cfg -min 0 $cfg_chain_output
 # clk_cfg is asynchronous to the fast clocks. Requests and acknowledges pass two-stage
 # synchronizers, and the holding registers are sampled only after the handshake has passed
 # them, so each crossing is bounded to one clk_fast period and its hold check is dropped.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks {clk_fast clk_div2 clk_div4}]
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks {clk_fast clk_div2 clk_div4}]
 # Hold is meaningless across the asynchronous boundary
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks {clk_fast clk_div2 clk_div4}]
 # The way back to clk_cfg has the same handshake, with the same bound
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks {clk_fast clk_div2 clk_div4}] -to [get_clocks clk_cfg]
+set_max_delay $fast_period -ignore_clock_latency -from [get_clocks {clk_fast clk_div2 clk_div4}] -to [get_clocks clk_cfg]
 # Hold is meaningless across the asynchronous boundary
 set_false_path -hold -from [get_clocks {clk_fast clk_div2 clk_div4}] -to [get_clocks clk_cfg]
 
 # RESETS
 # rst_fast_n is asserted asynchronously and released through a synchronizer on clk_fast.
 # Its wire to the synchronizer is bounded to one clk_fast period.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_fast_n]
+set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_fast_n]
 # An asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_fast_n]
 # rst_cfg_n is released through a synchronizer on clk_cfg, and gets the same bound
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_cfg_n]
+set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_cfg_n]
 # An asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_cfg_n]

@@ -134,6 +134,41 @@ set_io_pin_constraint -pin_names [port_names {cfg_*}] -region "bottom:[expr {$ce
 set_io_pin_constraint -pin_names [port_names {clk_fast clk_cfg rst_fast_n rst_cfg_n}] -region "bottom:$centre_west-$centre_east"
 set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region "bottom:2-[expr {$centre_west - 2}]"
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# A level that must fit an earlier release's place on the chip takes every signal pin
+# from that release's abstract, so that the chip top can use either without change.
+if {[info exists ::env(PIN_LEF)] && $::env(PIN_LEF) ne ""} {
+  set lef_pins [dict create]
+  set pin ""
+  set file [open $::env(PIN_LEF)]
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT { if {$pin ni {"" VDD VSS}} { dict lappend lef_pins $pin [list $layer {*}[lrange $words 1 4]] } }
+      END { if {[lindex $words 1] eq $pin} { set pin "" } }
+      OBS { break }
+    }
+  }
+  close $file
+  set tech [$db getTech]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {VDD VSS}} continue
+    if {![dict exists $lef_pins $name]} { error "pin $name is not in $::env(PIN_LEF)" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [dict get $lef_pins $name] {
+      lassign $shape layer x0 y0 x1 y1
+      odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]
+    }
+    $bpin setPlacementStatus PLACED
+    dict unset lef_pins $name
+  }
+  if {[dict size $lef_pins]} { error "pins of $::env(PIN_LEF) missing from the design: [dict keys $lef_pins]" }
+  puts "placed [llength [$block getBTerms]] pins as in $::env(PIN_LEF)"
+}
 check_pins $block
 
 # TAPS

@@ -11,6 +11,7 @@ BUTTERFLIES = 128           # per stage, one a clk_div2 cycle
 STAGES = 8
 TURNAROUND = 6              # clk_div2 cycles, bank write to read
 WELCH_BIN = 2               # clk_div2 cycles a bin
+WELCH_ADD = 1               # clk_div2 cycles from the read data to the registered sum
 BINS = 256
 CAPTURE_LATENCY = 8         # clk_fast cycles, port to SRAM
 FULL_FLAG = 1               # clk_div2 cycles to see a full flag
@@ -195,8 +196,23 @@ def div2_to_div4(cycles):
     return math.ceil(cycles / 2)
 
 
-def rows(segments, max_delay):
+def welch_write_distance(read_register):
+    """clk_div2 cycles from the read of a bin to its write."""
+    # Each Welch SRAM reads on one cycle parity and writes on the other, so the write
+    # waits for the first cycle of the other parity after the sum is registered.
+    ready = 1 + int(read_register) + WELCH_ADD
+    return ready if ready % 2 else ready + 1
+
+
+def rows(segments, max_delay, welch_read_register=False):
     transforms = 2 * segments
+
+    # The inverse transform waits for the last write of the last pass.
+    welch_tail = welch_write_distance(welch_read_register) - welch_write_distance(False)
+    welch_work = '%d x %d bins' % (segments, BINS)
+    if welch_read_register:
+        welch_work += ', read register, write +%d' % welch_write_distance(True)
+
     stage0_inverse = 2 * BUTTERFLIES
     inverse = stage0_inverse + (STAGES - 1) * BUTTERFLIES + STAGES * TURNAROUND
 
@@ -232,8 +248,8 @@ def rows(segments, max_delay):
          div2_to_div4(transforms * STAGES * BUTTERFLIES) + capture_stall),
         ('Stage turnaround', '%d x %d stages, %d clk_div2 each' % (transforms, STAGES, TURNAROUND),
          div2_to_div4(transforms * STAGES * TURNAROUND)),
-        ('Welch passes', '%d x %d bins' % (segments, BINS),
-         div2_to_div4(segments * BINS * WELCH_BIN)),
+        ('Welch passes', welch_work,
+         div2_to_div4(segments * BINS * WELCH_BIN + welch_tail)),
         ('Inverse FFTs', 'two transforms, stage 0 at half rate',
          div2_to_div4(2 * inverse) + lag_stall),
         ('Lags to FP32, regularization', '%d reads, E0 ready at %d' % (LAGS, regularized),
@@ -249,9 +265,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--segments', type=int, default=7)
     parser.add_argument('--delay', type=int, default=0, help='larger of REF_DELAY and OBS_DELAY')
+    parser.add_argument('--welch-read-register', action='store_true',
+                        help='Welch read data registered before the add (1,200 MHz grade)')
     args = parser.parse_args()
 
-    table = rows(args.segments, args.delay)
+    table = rows(args.segments, args.delay, args.welch_read_register)
     total = sum(cycles for _, _, cycles in table)
     print('%-30s %-44s %8s %8s' % ('Step', 'Work', 'model', 'plan'))
     for step, work, cycles in table:

@@ -40,6 +40,12 @@ signoff_step signoff/orxeq.toml --only lock,design,bench,coverage,mutants --out 
   > "$logs/signoff_sources.log" 2>&1 &
 sources_pid=$!
 
+# FLOW OF THE 1,200 MHZ GRADE THROUGH PLACEMENT, BESIDE RELEASE 1.1'S
+step grade_source make grade-source
+make grade-place GRADE_THREADS="$THREADS" > "$logs/grade_flow.log" 2>&1 &&
+  signoff_step signoff/orxeq_1200.toml --early build/orxeq_1200/4_place.odb > "$logs/grade_early.log" 2>&1 &
+grade_pid=$!
+
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow THREADS="$THREADS"
 step early signoff_step signoff/orxeq.toml --early build/orxeq/4_place.odb
@@ -52,6 +58,24 @@ step eco_source make eco1-source
 step eco_unit_regs bash build/orxeq_eco1/src/tests/unit/regs/run.sh
 step eco_directed bash build/orxeq_eco1/src/tests/directed/run.sh
 step eco_sources signoff_step signoff/orxeq_eco1.toml --only design,bench --out build/signoff_ci_eco1
+
+# SIGN-OFF OF THE GRADE'S SOURCES
+# The grade's patched RTL under the locked testbench, at the grade's period
+step grade_unit_fir bash build/orxeq_1200/src/tests/unit/fir/run.sh
+step grade_unit_spectral bash build/orxeq_1200/src/tests/unit/spectral/run.sh
+step grade_directed bash build/orxeq_1200/src/tests/directed/run.sh
+step grade_sources signoff_step signoff/orxeq_1200.toml --only design,bench --out build/signoff_ci_1200
+
+if wait $grade_pid; then
+  passed=$((passed + 1))
+  echo "PASS  grade flow through placement, signoff --early"
+else
+  failed=$((failed + 1))
+  echo "FAIL  grade flow through placement, signoff --early, last lines of its logs:"
+  tail -n 20 "$logs/grade_flow.log" "$logs/grade_early.log"
+fi
+step grade_floorplan env CHECK_ODB=build/orxeq_1200/4_place.odb \
+  openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
 
 if wait $sources_pid; then
   passed=$((passed + 1))

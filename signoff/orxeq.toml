@@ -6,6 +6,15 @@ patience = 4
 stage = "6_final"
 build = "build/orxeq"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "$build/1_synth.v"
 odb = "$build/$stage.odb"

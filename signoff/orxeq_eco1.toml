@@ -5,6 +5,15 @@ patience = 4
 [vars]
 build = "build/orxeq_eco1"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
