@@ -519,3 +519,29 @@ map, and differ only in the two points of the table.
 A ``CTRL`` write of 0 stays a silent no-op in revision 1, ``DROP_COUNT`` keeps its
 write-clear, reads keep no side effects, and the handshake's acknowledge timing is
 unchanged. Software tells the revisions apart by ``CONFIG`` bits 7:4.
+
+The 1,200 MHz grade (``orxeq_1200``, release 1.3) is revision 1 with an output
+register on the equalized stream. Its register map, commands and handshake are
+revision 1's. On the stream output it differs in cycles only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Revision 1 at 1,125 MHz
+     - 1,200 MHz grade
+   * - Each sample's first cycle with ``eq_tvalid`` high
+     - as computed
+     - one clk_fast cycle later
+   * - Samples held under backpressure
+     - 4
+     - 5
+   * - Held samples after ``eq_tready`` rises
+     - one a cycle
+     - one every two cycles, ``eq_tvalid`` low for one cycle between them
+   * - First sample of a pass that starts at a frame boundary
+     - 55 cycles after the frame's last handshake
+     - 57 cycles after it
+   * - Interval with ``eq_tready`` held high
+     - 16 clk_fast cycles (two lanes)
+     - 16 clk_fast cycles

@@ -607,6 +607,70 @@ Timing budgets
   clk_div4, skew at most 80 ps within each and across registers that exchange
   data.
 
+Speed grade at 1,200 MHz
+------------------------
+
+The level ``orxeq_1200`` is revision 1 (release 1.2) for radio units whose
+converter clock runs at 1,200 MHz. It has the same function, outline, keep-out,
+pins and power grid pins as release 1.2, so that the chip top can take either
+abstract. Every target holds as above, at these periods:
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_fast
+     - 833.333 ps
+     - 25 ps
+     - 10 ps
+   * - clk_div2
+     - 1,666.667 ps
+     - 50 ps
+     - 10 ps
+   * - clk_div4
+     - 3,333.333 ps
+     - 100 ps
+     - 10 ps
+   * - clk_cfg, and every clock in shift
+     - 10 ns
+     - 300 ps
+     - 10 ps
+
+The port budgets stay absolute, from the clock's mean arrival: reference input
+400 ps, observation input 480 ps, ``eq_tready`` and the metrics outputs 360 ps.
+Inside the block that leaves about 408 ps for the reference pin to its register,
+328 ps for the observation pin and 448 ps from ``eq_tready``. The register port
+crossings and both reset inputs are bounded by one clk_fast period, 833.333 ps.
+The capture read to the FIR window keeps about 421 ps for the macro-select mux and
+the wire. The SRAM figures for IR drop scale with the clock, to 3.734 mW for each
+256x64 macro and 2.134 mW for each other macro.
+
+Two changes to the RTL of revision 1 serve the grade, each a patch applied after
+revision 1's:
+
+- Welch read register. The read data of ``u_xspec`` and ``u_pspec`` and the
+  segment's product are registered, and the sum is formed in the next cycle.
+  The 240 ps derated access and the 32-bit carry then sit in different cycles.
+  The write of a bin stays three clk_div2 cycles after its read, so each macro
+  still reads and writes on alternate cycles and the pass takes no extra cycle.
+  The peak of the last pass is taken from the sums in their write cycle, and the
+  shifts ``sh_x`` and ``sh_p`` load in the first cycle of the inverse transform,
+  so that bin 255, the last written, is in them.
+- Output register. ``eq_tdata``, ``eq_tlast`` and ``eq_tvalid`` come from a
+  register at the east pins that loads from the head of the output FIFO only
+  while it is empty. ``eq_tready`` reaches only ``eq_tvalid`` and a registered
+  transfer flag, from which the FIFO, the count of outputs not yet taken and the
+  frame end of the pass control follow one cycle later. Up to five finished
+  samples wait under backpressure, and the tap copy, ``FRAME_DONE``,
+  ``LOAD_PENDING`` and ``FIR_BUSY`` keep the cycles of revision 1.
+
+The stream differences seen at the ports are listed in the ORXEQ interface
+specification, Revisions. Each stream input reaches exactly one register, which
+the flow places at its pin, as it does the output registers.
+
 Unit interfaces
 ---------------
 
