@@ -414,7 +414,7 @@ grade-source: $(GRADE_SRC)/patched
 $(GRADE_SRC)/patched: eco/$(ECO_NAME).patch $(GRADE_PATCHES) $(ECO_COPIED)
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	cp -r --parents rtl tb tests flow/rtl_files.txt $(GRADE_SRC)
+	cp -r --parents rtl tb tests model flow/rtl_files.txt $(GRADE_SRC)
 	patch -p1 -d $(GRADE_SRC) < eco/$(ECO_NAME).patch
 	for file in $(GRADE_PATCHES); do patch -p1 -d $(GRADE_SRC) < $$file || exit 1; done
 	sed 's#^rtl/#$(GRADE_SRC)/rtl/#' flow/rtl_files.txt > $(GRADE_BUILD)/rtl_files.txt

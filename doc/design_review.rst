@@ -134,3 +134,68 @@ clocks, single-cycle paths between the related clocks, packing with an odd
 delay, the FIR rate and read path, the workspace port load, area and outline
 fit, pin counts per edge, and IR drop along the rails. Input hold on the
 reference port with a zero minimum delay is tight but passes.
+
+Speed grade at 1,200 MHz
+------------------------
+
+The plan's section on the 1,200 MHz grade was reviewed in the same way against
+the requirements and release 1.2's records, for the budgets and for mode
+changes. SG1 to SG5 were each shown with a failing case and fixed in the plan
+and in the grade's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG1
+     - A work list of clk_fast endpoints alone misses the clk_div2 paths, which
+       lose 107.8 ps at 1,200 MHz. The Welch read of ``u_xspec`` and
+       ``u_pspec`` into the adder holds a 240 ps derated SRAM access that no
+       sizing or Vt choice shortens, and fails by about 100 ps. Paths from
+       clk_fast into the divided clocks take the capturing clock's
+       uncertainty.
+     - serious
+     - The work list is taken by clock relation, each with its own loss. A
+       register after the Welch read, with the cycle model run first.
+     - The work list (``runs/grade_worklist.rst``, from runs release-3 and
+       release-4); signed-off setup of ``orxeq_1200`` by clock group; the
+       cycle model with the read register; ``FIGURE estimate_div4_cycles``
+       at or under 20,000 and the bench's taps bit-exact on the grade's RTL.
+   * - SG2
+     - The block's IR drop rises with the clock (2.26% to about 2.4% on
+       VDD), which shrinks the share of the 3% left to the chip grid, and the
+       SRAM figures stayed at 3.5 and 2.0 mW although the macros run 6.7%
+       faster.
+     - serious
+     - SRAM figures at 3.734 and 2.134 mW for the grade. The block keeps 3%
+       per rail, and the integration notes give the chip grid's share for the
+       grade.
+     - Sign-off ``ir`` and ``power`` of ``orxeq_1200`` with the scaled
+       figures; the integration notes, Speed grade at 1,200 MHz.
+   * - SG3
+     - The capture read to FIR window budget at 1,200 MHz left out the 30 ps
+       of clock OCV that the 1,125 MHz budget counts.
+     - minor
+     - Budget restated as about 421 ps for mux and wire.
+     - Signed-off slack of that path in the grade's run record.
+   * - SG4
+     - The port rows of the plan came from a run with a 40 ps tree-stage hold
+       margin. From release 1.2's slow model the short observation pin is
+       ``obs_tdata[15]`` and the reference port is not short.
+     - minor
+     - Rows restated as estimates; the work list takes them from the
+       sign-off reports.
+     - Port-path tables of the grade's first placed run and its last
+       (``runs/grade.rst``).
+   * - SG5
+     - The crossing and reset bounds of one clk_fast period were not locked,
+       so constraints keeping 888.889 ps at an 833.333 ps period would pass.
+     - minor
+     - The longest ``set_max_delay`` is locked at 0.833333 ns, and the
+       constraints take it from the period.
+     - Sign-off ``sdc`` of ``orxeq_1200``.

@@ -44,8 +44,10 @@ foreach port [lsort -dictionary $names] {
   if {$side eq "in"} {
     set other [get_full_name [$path pin]]
   } else {
-    set pins [[$path path] pins]
-    set other [get_full_name [lindex $pins [expr {[get_full_name [lindex $pins 0]] eq $port ? "end" : 0}]]]
+    set other "-"
+    foreach pin [[$path path] pins] {
+      if {[string match */CLK [get_full_name $pin]]} { set other [get_full_name $pin] }
+    }
   }
   puts $file [format "%-16s %-6s %9.1f %6d  %s" $port $side [sta::time_sta_ui [$path slack]] $loads $other]
 }
