@@ -16,6 +16,23 @@ orxeq,setup_slack_ns,0.012306
 orxeq,synth_cells,47923
 orxeq,timed_endpoints,38634
 orxeq,wire_length_um,473680
+orxeq_1200,bench_estimate_div4_cycles,18847
+orxeq_1200,bench_mac_lanes,2
+orxeq_1200,bench_output_interval_cycles,16
+orxeq_1200,cell_area_um2,7702.89
+orxeq_1200,core_area_um2,24253.7
+orxeq_1200,die_area_um2,25655.2
+orxeq_1200,excepted_endpoints,184
+orxeq_1200,exceptions,12
+orxeq_1200,hold_slack_ns,0.005298
+orxeq_1200,max_delays_ns,0.833333
+orxeq_1200,output_rate,32
+orxeq_1200,period_ns,0.833333
+orxeq_1200,power_mw,63.6283
+orxeq_1200,setup_slack_ns,0.00533
+orxeq_1200,synth_cells,48010
+orxeq_1200,timed_endpoints,39743
+orxeq_1200,wire_length_um,469026
 orxeq_eco1,bench_estimate_div4_cycles,18847
 orxeq_eco1,bench_mac_lanes,2
 orxeq_eco1,bench_output_interval_cycles,16
