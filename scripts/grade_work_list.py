@@ -72,7 +72,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def shapes(paths):
+def work_list(paths):
     found = defaultdict(lambda: {"ends": set(), "worst": None})
     for end, slack, launch, capture, start in paths:
         loss = loss_of(launch, capture)
@@ -86,8 +86,57 @@ def shapes(paths):
     for (start, end, launch, capture, loss), shape in found.items():
         rows.append((shape["worst"] - loss, start, end, launch, capture, loss, len(shape["ends"]), shape["worst"]))
     rows.sort()
+    return rows
+
+
+def shapes(paths):
     return [(start, end, launch, capture, f"{loss:.1f}", count, f"{worst:.1f}", f"{estimate:.1f}")
-            for estimate, start, end, launch, capture, loss, count, worst in rows]
+            for estimate, start, end, launch, capture, loss, count, worst in work_list(paths)]
+
+
+# BURN-DOWN
+# Every endpoint of the grade counts, by the shape of its own worst path, and the slack is
+# measured at the grade's period, so no loss is taken off
+def grade_shapes(paths):
+    found = defaultdict(dict)
+    for end, slack, launch, capture, start in paths:
+        ends = found[(place(start), place(end), launch, capture)]
+        if end not in ends or slack < ends[end]:
+            ends[end] = slack
+    return found
+
+
+def measured(ends):
+    slacks = ends.values()
+    return (len(ends), f"{min(slacks):.1f}", sum(slack < 0 for slack in slacks),
+            sum(slack < 10 for slack in slacks))
+
+
+def successor(found, start, end):
+    """Worst grade shape that now ends where the old one ended, or else starts where it started."""
+    for side, name, label in ((1, end, "now from"), (0, start, "now into")):
+        keys = [key for key in found if key[side] == name]
+        if keys:
+            key = min(keys, key=lambda key: min(found[key].values()))
+            return f"{label} {key[1 - side]} ({min(found[key].values()):.1f})"
+    return "start and end gone"
+
+
+def burndown(paths, grade_paths):
+    found = grade_shapes(grade_paths)
+    listed = set()
+    rows = []
+    for estimate, start, end, launch, capture, loss, count, worst in work_list(paths):
+        key = (start, end, launch, capture)
+        listed.add(key)
+        if key in found:
+            rows.append((start, end, launch, capture, f"{estimate:.1f}", *measured(found[key]), ""))
+        else:
+            rows.append((start, end, launch, capture, f"{estimate:.1f}", "-", "gone", "-", "-",
+                         successor(found, start, end)))
+    others = sorted((min(ends.values()), key) for key, ends in found.items() if key not in listed)
+    new = [(*key, *measured(found[key])) for slack, key in others[:10]]
+    return rows, new
 
 
 def group_of(port):
@@ -120,10 +169,26 @@ def ports(paths, inputs):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: grade_work_list.py ENDPOINT_FILE INPUT_FILE")
-    paths = read_paths(sys.argv[1])
-    inputs = read_paths(sys.argv[2])
+    arguments = sys.argv[1:]
+    grade_files = []
+    while len(arguments) > 2 and arguments[0] == "--burndown":
+        grade_files.append(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 2:
+        raise SystemExit("usage: grade_work_list.py [--burndown GRADE_FILE]... ENDPOINT_FILE INPUT_FILE")
+    paths = read_paths(arguments[0])
+    inputs = read_paths(arguments[1])
+
+    # A grade file searched from each shape's start to its end can be given beside the
+    # endpoint file, so that a shape hidden behind a worse path into the same register is
+    # still measured
+    if grade_files:
+        rows, new = burndown(paths, [path for name in grade_files for path in read_paths(name)])
+        print(table(["start", "end", "launch", "capture", "estimate ps", "endpoints", "slack ps", "below 0",
+                     "below 10", "in the grade"], rows))
+        print()
+        print(table(["start", "end", "launch", "capture", "endpoints", "slack ps", "below 0", "below 10"], new))
+        return
 
     print(table(["start", "end", "launch", "capture", "loss ps", "endpoints", "slack ps", "estimate ps"],
                 shapes(paths)))

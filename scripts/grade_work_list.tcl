@@ -11,11 +11,14 @@ read_spef $::env(GRADE_SPEF)
 set ::clock_tree_built 1
 
 # The losses of the grade are taken off the released slacks, so the constraints are read at
-# 1,125 MHz whatever period the caller's environment asks for
-unset -nocomplain ::env(CLOCK_PERIOD_PS)
+# 1,125 MHz unless GRADE_PERIOD_PS asks for another period. CLOCK_PERIOD_PS of the caller's
+# environment is never used.
+set grade_period 888.889
+if {[info exists ::env(GRADE_PERIOD_PS)] && $::env(GRADE_PERIOD_PS) ne ""} { set grade_period $::env(GRADE_PERIOD_PS) }
+set ::env(CLOCK_PERIOD_PS) $grade_period
 read_constraints
 set period [get_property [get_clocks clk_fast] period]
-if {abs($period - 888.889) > 0.001} { error "clk_fast period is $period ps, not the released 888.889 ps" }
+if {abs($period - $grade_period) > 0.001} { error "clk_fast period is $period ps, not the $grade_period ps asked for" }
 read_spef $::env(GRADE_SPEF)
 
 # Sign-off times with these checks on, and its gating and recovery endpoints are counted here too
