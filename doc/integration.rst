@@ -469,3 +469,44 @@ is. The timing models differ from release 1.1's by less than 1 ps in every
 figure of ``summary.txt`` (run eco1-1); the chip reads those of
 ``views/orxeq_eco1/`` with the netlist, SPEF and GDS of the ECO's build. The
 clock latencies, scan chains and keep-out given above hold for both revisions.
+
+Speed grade at 1,200 MHz (release 1.3)
+--------------------------------------
+
+The level ``orxeq_1200`` is revision 1 closed at clk_fast 1,200 MHz (833.333
+ps), with clk_div2 at 600 MHz and clk_div4 at 300 MHz. Its register map,
+commands and handshake are those of release 1.2. The stream output leaves one
+more register, which moves each sample by a clk_fast cycle and drains a backlog
+at one sample every two cycles (ORXEQ interface specification, Revisions). The
+port budgets are those of the 1,125 MHz block, counted from the clock's mean
+arrival, and the register port crossings and reset inputs are bounded by one
+clk_fast period, 833.333 ps.
+
+The die (201.312 x 127.44 µm), the keep-out and the power pins on M9 are those of
+release 1.2, and the floorplan places every signal pin at the place, layer and
+size of release 1.2's abstract. The grade's abstract ``views/orxeq_1200/orxeq.lef``
+differs from release 1.2's in two points only:
+
+- The obstruction on every layer reaches y = 127.187 µm, where release 1.2's
+  reaches 127.037 µm. A routed M3 wire of the grade above the north SRAM row
+  ends 0.15 µm further into the top margin. The obstruction stays 0.25 µm
+  inside the die, so a chip floorplan that keeps its routing off the block's
+  die area fits both.
+- The pins are listed in another order in the file, with the same names,
+  layers and rectangles.
+
+The static drop inside the grade is 1.99% on VDD and 1.39% on VSS (run
+grade-1, sign-off ``ir``, with 3.734 mW for each 256x64 SRAM and 2.134 mW for
+each other macro), so the chip grid down to the M9 pins may drop at most 1.01%
+on VDD and 1.61% on VSS. Release 1.2 leaves 0.74% and 1.70%. The power on the
+workload at 833.333 ps is 63.6 mW at TT, 49.1 mW of it the SRAMs' stated figures,
+and the same caveat on typical-only SRAM views applies.
+
+The clock insertion delay that the grade's models give at ``clk_fast`` is
+227.5 to 310.2 ps at SS and 142.5 to 198.4 ps at FF (release 1.1's, above:
+233.9 to 302.6 and 148.8 to 198.1), and at ``clk_cfg`` 101.5 to 174.7 ps and 60.0
+to 99.8 ps. ``make grade`` builds the grade in ``build/orxeq_1200/`` from a
+copy of the sources with revision 1's patch and the grade's two patches applied,
+``make grade-views`` writes its views there as for release 1.1, and the
+abstract and the ten timing models are committed in ``views/orxeq_1200/``. The
+chip reads those with the netlist, SPEF and GDS of the grade's build.

@@ -261,6 +261,32 @@ write abandoned by ``rst_cfg_n``, whose outcome the specification leaves open,
 and whether ``cfg_irq`` pulses low between a clear and a rejected write that
 follows at once, where the order is free.
 
+Speed grade at 1,200 MHz
+------------------------
+
+The grade ``orxeq_1200`` runs revision 1's RTL with two timing patches
+(``grade/``), and its tests are revision 1's, unchanged. The locked top-level
+testbench runs at the grade's period (``period_ns=0.833333``, which sign-off
+takes from the grade's design file), so its workload gives the grade's power.
+On the grade's RTL 15 of its 16 runs pass, with the estimate at 18,847
+clk_div4 cycles and the output interval at 16 clk_fast cycles as in release 1.2.
+The directed interface test, the four-state run and every unit test pass on the
+grade's copy. The spectral unit test gained one case for the Welch patch
+(``last_bin_2``, both peaks in bin 255, the last bin written), which fails when
+the shifts are taken in their old cycle. The FIR unit test passes unchanged
+for one, two and three lanes.
+
+The locked run ``test=gap`` does not finish at 833.333 ps, on revision 1's RTL
+as on the grade's. It searches for a clk_cfg edge in a given quarter of the
+clk_fast cycle, and with clk_cfg at 10 ns, which is 12.000005 clk_fast periods,
+that phase does not come before its 400 us watchdog. It passes at 0.888889,
+0.85 and 0.82 ns. Because coverage, mutants and the gate-level runs need every
+run to pass, the grade's coverage and mutants are not measured, and its
+netlists pass every gate-level run but that one. All four stand in the pending
+list. The capture gap itself (R3 in the design review) is checked for the grade only
+by the capture unit test, on ``orxeq_capture``, which the grade leaves as in
+release 1.1.
+
 Known weaknesses
 ----------------
 

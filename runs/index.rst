@@ -191,3 +191,26 @@ routing stages.
      - 0
      - 7,519.8 and 7,528.8 (cell area, sign-off)
      - :doc:`signoff`
+   * - grade-0
+     - revision 1 without timing patches, grade flow of the working tree before
+       commit 9f8e1b8, 833.333 ps
+     - placement (two earlier tries stopped on script errors)
+     - -2.1 (clk_div2, Welch read of ``u_xspec``)
+     - -2.1
+     - not run
+     - not run
+     - not run
+     - 6,876.8
+     - :doc:`grade`
+   * - grade-1
+     - revision 1 with ``grade/orxeq_1200_tready.patch`` and
+       ``grade/orxeq_1200_welch.patch``, grade flow of commit 9f8e1b8, 833.333 ps
+     - routed and signed off: every physical and timing check passed, the
+       locked ``test=gap`` and the checks that need it open
+     - -3.5 placed (clk_div2); +5.3 (clk_fast, SS, sign-off)
+     - -4.1 placed; 0 sign-off
+     - +5.5 func FF, +5.3 shift FF (sign-off)
+     - 0
+     - 0
+     - 6,966.0 placed; 7,702.9 (cell area, sign-off)
+     - :doc:`grade`
