@@ -29,6 +29,15 @@ northeast corner.
 
 ## Status
 
+The speed grade `orxeq_1200` (revision 1 at 1,200 MHz, `signoff/orxeq_1200.toml`)
+is built by `make grade` and signed off in run grade-1 (commit 6606630) on every
+physical and timing check: setup +5.3 ps at SS, hold +5.3 ps at FF, IR drop
+1.99% VDD, DRC and LVS clean, own checks passed (`runs/grade.rst`). Its
+verdict is open on the locked testbench's `test=gap`, which does not finish at
+833.333 ps, and on the coverage, mutants and gate-level runs that need it
+(`signoff/pending`). It is not yet released; the figures below are release
+1.2's.
+
 Release 1.2 is commit 038a392 with the records that follow it. It holds two
 levels, each with its own sign-off configuration:
 
