@@ -214,3 +214,15 @@ routing stages.
      - 0
      - 6,966.0 placed; 7,702.9 (cell area, sign-off)
      - :doc:`grade`
+   * - release-5
+     - commit cd4a707, one ``make signoff`` from a clean checkout, three levels
+     - whole sign-off run of all three: SIGNOFF PASS release 1.1 and the ECO,
+       SIGNOFF OPEN the grade (the locked ``test=gap`` and the checks that need
+       it); own checks passed on all three
+     - +12.3 release 1.1, +12.1 ECO, +5.3 grade (clk_fast, SS, sign-off)
+     - 0
+     - +8.3, +8.1, +5.3 (FF, sign-off)
+     - 0
+     - 0
+     - 7,519.8, 7,528.8 and 7,702.9 (cell area, sign-off)
+     - :doc:`signoff`

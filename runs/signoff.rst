@@ -421,3 +421,68 @@ recorded and the pending list empty, took 33.7 and 22.6 minutes and ended::
 
 Both compared the lock (2 items for release 1.1, 1 for the ECO), the record
 (19 of 19 figures each) and the committed views (11 of 11 each). The ECO's ``frozen`` passed again, 7 of 7.
+
+Release-5: release 1.3 with the 1,200 MHz grade
+-----------------------------------------------
+
+Release-5 is one ``make signoff THREADS=14`` from a clean checkout of commit
+cd4a707 with an empty build folder. It built release 1.1 and the grade
+``orxeq_1200`` side by side (the grade with 8 threads), signed off release 1.1
+while the ECO was built on its final database, then signed off the ECO and the
+grade, and ran the own checks on all three databases. It took 121
+minutes: release 1.1 reached its views after 51 minutes and the grade after 69,
+the ECO after 77, the three sign-off runs ended after 75, 97 and 96 minutes,
+and the own checks of the three levels took the rest. It ended::
+
+    SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF PASS orxeq_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    OPEN  coverage     1 of 2 items passed, 91 s
+    OPEN  bench        15 of 16 items passed, 115 s
+    OPEN  mutants      0 of 1 items passed, 172 s
+    OPEN  gatesim      22 of 24 items passed, 1149 s
+    SIGNOFF OPEN orxeq_1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, levels, faults, record
+    checks passed (make checks, release 1.1)
+    checks passed (make eco1-checks, the ECO)
+    checks passed (make grade-checks, the grade)
+
+Every database and view was equal to the byte to the one it was compared
+with: release 1.1's final database and views to release-4's and to the
+committed views, the ECO's to release-4's, and the grade's final database to
+run grade-1's, whose views are the committed ones in ``views/orxeq_1200/``.
+So the constraints that now take the period from ``CLOCK_PERIOD_PS`` give
+release 1.1 the same database as before. The grade's open items are the locked
+testbench's ``test=gap``, which does not finish at 833.333 ps, and the three
+checks that need every run to pass (``runs/grade.rst``); every physical and
+timing check of the grade passed. The figures recorded in ``runs/signoff.csv``
+are equal to those of runs release-4 and grade-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - orxeq_eco1 (release 1.2)
+     - orxeq_1200 (release 1.3)
+   * - clk_fast period
+     - 888.889 ps
+     - 833.333 ps
+   * - setup, func SS / TT / FF
+     - +12.1 / +150.7 / +227.1 ps
+     - +5.3 / +121.8 / +182.8 ps
+   * - hold, func SS / TT / FF
+     - +21.7 / +18.5 / +8.1 ps
+     - +16.5 / +15.0 / +5.5 ps
+   * - hold, shift SS / TT / FF
+     - +18.2 / +17.1 / +8.1 ps
+     - +12.0 / +12.9 / +5.3 ps
+   * - cells placed
+     - 50,627
+     - 51,643
+   * - cell area
+     - 7,528.8 µm²
+     - 7,702.9 µm²
+   * - power, workload at TT
+     - 59.8 mW
+     - 63.6 mW
+   * - IR drop VDD / VSS
+     - 2.26% / 1.30%
+     - 1.99% / 1.39%
