@@ -8,8 +8,11 @@ recursion in FP32, and filters the captured observation with those taps for the
 EVM and ACLR metrics block. It is one flat ASAP7 level of about 50,000 placed
 cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
-Release 1.2 is revision 1 of the block: a functional ECO, `orxeq_eco1`, on the
-routed database of release 1.1. Writes that the register port ignored without
+Release 1.3 adds a speed grade, `orxeq_1200`: revision 1 closed at 1,200 MHz
+(clk_fast 833.333 ps) in the same outline, keep-out, pins and power pins, for
+radio units whose converter clock runs at 1,200 MHz. Release 1.2 is revision 1
+of the block at 1,125 MHz: a functional ECO, `orxeq_eco1`, on the routed
+database of release 1.1. Writes that the register port ignored without
 a trace now set `CMD_REJECTED` (and raise `cfg_irq` where its enable is set),
 so that a mistyped address is visible to firmware, and `CONFIG` bits 7:4 read
 the revision, 1 (ORXEQ interface specification, Revisions).
@@ -29,74 +32,84 @@ northeast corner.
 
 ## Status
 
-The speed grade `orxeq_1200` (revision 1 at 1,200 MHz, `signoff/orxeq_1200.toml`)
-is built by `make grade` and signed off in run grade-1 (commit 6606630) on every
-physical and timing check: setup +5.3 ps at SS, hold +5.3 ps at FF, IR drop
-1.99% VDD, DRC and LVS clean, own checks passed (`runs/grade.rst`). Its
-verdict is open on the locked testbench's `test=gap`, which does not finish at
-833.333 ps, and on the coverage, mutants and gate-level runs that need it
-(`signoff/pending`). It is not yet released; the figures below are release
-1.2's.
-
-Release 1.2 is commit 038a392 with the records that follow it. It holds two
+Release 1.3 is commit cd4a707 with the records that follow it. It holds three
 levels, each with its own sign-off configuration:
 
 | Level | What it is | Configuration | Database | Status |
 |---|---|---|---|---|
-| `orxeq` | release 1.1, revision 0, rebuilt unchanged by `make` | `signoff/orxeq.toml` | `build/orxeq/6_final.odb` | SIGNOFF PASS, run release-4 |
-| `orxeq_eco1` | release 1.2, revision 1, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-4 |
+| `orxeq` | release 1.1, revision 0 at 1,125 MHz, rebuilt unchanged by `make` | `signoff/orxeq.toml` | `build/orxeq/6_final.odb` | SIGNOFF PASS, run release-5 |
+| `orxeq_eco1` | release 1.2, revision 1 at 1,125 MHz, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-5 |
+| `orxeq_1200` | release 1.3, revision 1 at 1,200 MHz, built from its own copy of the sources | `signoff/orxeq_1200.toml` | `build/orxeq_1200/6_final.odb` | not signed off: SIGNOFF OPEN, run release-5; every physical and timing check passed, the locked `test=gap` and the checks that need it open |
 
-One `make signoff THREADS=14` from a clean checkout of commit 30f4f4e, with an
-empty build folder (run release-4, 119.6 minutes), rebuilt release 1.1 to GDS,
-built the ECO on its final database, and ended:
+One `make signoff THREADS=14` from a clean checkout of commit cd4a707, with an
+empty build folder (run release-5, 121 minutes), rebuilt release 1.1 to GDS,
+built the ECO on its final database and the grade beside them, and ended:
 
-    orxeq (release 1.1)
-    PASS  rebuilt      11 of 11 items passed, 1 s
-    PASS  faults       6 of 6 items passed, 708 s
     SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
-    orxeq_eco1 (release 1.2)
-    PASS  rebuilt      11 of 11 items passed, 1 s
-    PASS  equiv        6 of 6 items passed, 166 s
-    PASS  frozen       7 of 7 items passed, 227 s
-    PASS  goals        9 of 9 items passed, 0 s
     SIGNOFF PASS orxeq_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    OPEN  coverage     1 of 2 items passed, 91 s
+    OPEN  bench        15 of 16 items passed, 115 s
+    OPEN  mutants      0 of 1 items passed, 172 s
+    OPEN  gatesim      22 of 24 items passed, 1149 s
+    SIGNOFF OPEN orxeq_1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, levels, faults, record
     checks passed (make checks, release 1.1)
     checks passed (make eco1-checks, the ECO)
+    checks passed (make grade-checks, the grade)
 
-The two commits after 30f4f4e change no result: 3d4dd08 folds a repeated loop
-of `flow/eco_function.tcl` into a procedure (the session then wrote a database
-equal to the byte to the earlier one), and 038a392 gives make a default goal.
-`lock` is not applicable in a checkout that has no locked limits beside it,
-`record` only writes the figures in a run with `--record`, and the ECO lists no
-fault of its own, since it adds no project check; its own checks are those of
-release 1.1, whose faults are planted in release 1.1's configuration.
+Release 1.1's and the ECO's final databases are equal to the byte to those of
+release-4, and the grade's to that of run grade-1, from which its committed
+views were taken; every committed view compared equal. `lock` is not
+applicable in a checkout that has no locked limits beside it, and `record` only
+writes the figures in a run with `--record`. The project's own checks passed on
+all three databases: the four-state reset run (on each level's RTL and bench),
+the scan shift through all 16 chains, clock insertion and skew in both modes at
+SS and FF, the Vt share, the floorplan check and the model check.
 
-The project's own checks (`make checks` on release 1.1, `make eco1-checks` on
-the ECO) passed on both databases: the four-state reset run (on each level's
-RTL and bench), the scan shift through all 16 chains, clock insertion and skew
-in both modes at SS and FF, the Vt share, the floorplan check and the model
-check. `signoff/pending` is empty. Both levels are signed off.
+Release 1.1 and release 1.2 are signed off. The grade is not: every physical
+and timing check of it passed, and what stays open is the locked testbench's
+`test=gap`, which does not finish at the grade's period, and the checks that
+need it (Closed and open, below).
 
-The release runs, `signoff run signoff/orxeq.toml --release` and
-`signoff run signoff/orxeq_eco1.toml --release` on release-4's build from the
-project's folder at commit cc7cbb4 (the recorded figures in place), compared the
-lock, the record and the committed views and ended:
+### What changed in release 1.3
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      11 of 11 items passed, 1 s
-    PASS  faults       6 of 6 items passed, 708 s
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
-    PASS  lock         1 of 1 items passed, 0 s
-    PASS  rebuilt      11 of 11 items passed, 1 s
-    PASS  frozen       7 of 7 items passed, 338 s
-    PASS  goals        9 of 9 items passed, 0 s
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
+Radio units whose converter clock runs at 1,200 MHz need the block faster in
+the same place on the chip. The grade keeps revision 1's function and the
+block's outline, keep-out, pin places and power pins, and closes every target
+of the specification at clk_fast 833.333 ps, clk_div2 1,666.667 ps and clk_div4
+3,333.333 ps (ORXEQ specification, Speed grade at 1,200 MHz). The port budgets
+stay absolute, and the register port crossings and reset inputs are bounded by
+one clk_fast period.
+
+Before any run, the sign-off timing of release 1.1 and 1.2 at SS gave the work
+list: 28 path shapes whose slack was below the loss of their clock relation
+(`runs/grade_worklist.rst`). Two of them, which the plan foresaw, got a patch
+each on a copy of revision 1's RTL, applied after revision 1's patch, since a
+fixed part of the path left too little to close:
+
+- `grade/orxeq_1200_tready.patch`: `eq_tready` reached 157 flops (+12.3 ps at
+  1,125 MHz, -41.6 ps estimated at 1,200 MHz). An output register at the east
+  pins now drives the stream, and `eq_tready` loads only `eq_tvalid` and a
+  registered transfer flag (+161.2 ps in the grade). The stream moves by a
+  cycle and drains a backlog at one sample every two cycles (ORXEQ interface
+  specification, Revisions).
+- `grade/orxeq_1200_welch.patch`: the Welch read of `u_xspec` and `u_pspec`
+  held a 240 ps derated SRAM access and a 32-bit add in one clk_div2 cycle
+  (-72.8 ps estimated). The read data is registered and added in the next
+  cycle. The cycle model with the change (`--welch-read-register`) showed no
+  added cycle, and the estimate stays at 18,847 clk_div4 cycles.
+
+The grade runs release 1.1's stages with its own settings (`make grade`): the
+period, from which the constraints derive the uncertainties and bounds; every
+signal pin placed from release 1.2's abstract; and each stream input's single
+register, and each output's register, placed at its pin before global
+placement. Every other work list shape closed in placement, the tree stage's
+repair and the routed ECO sessions, with 5.16% SLVT cells against 5.13% in
+release 1.2 (`runs/grade.rst`).
 
 ### What changed in release 1.2
 
-Firmware bring-up asked that a mistyped register address be visible. Writes to
+Release 1.2 is commit 038a392 with the records that follow it (run release-4,
+SIGNOFF PASS on both of its levels). Firmware bring-up asked that a mistyped register address be visible. Writes to
 `ID`, `SCALE`, `CONFIG` and every unlisted address are still ignored, and now
 set `CMD_REJECTED`; `CONFIG` bits 7:4 read 1. Nothing else changes: a `CTRL`
 write with no command bit stays a silent no-op, `DROP_COUNT` keeps its
@@ -134,27 +147,50 @@ specification, Inverse FIR).
 
 ### Closed and open
 
-Closed: the RTL, testbench, coverage and mutants; scan; clock trees; routing to
-GDS; the incremental ECO and the trim round on the routed database; setup,
-hold, slew and every other sign-off check in both modes at every corner; the
-hand-off views with shift-mode and min models and their check against flat
-timing; the integration notes (`doc/integration.rst`); a directed test written
-from the interface specification (`tests/directed/`); and the functional ECO
-of revision 1 with its own sign-off, views and checks.
+Closed: the RTL, testbench, coverage and mutants of revisions 0 and 1; scan;
+clock trees; routing to GDS; the incremental ECO and the trim round on the
+routed database; setup, hold, slew and every other sign-off check in both
+modes at every corner, on all three levels; the hand-off views with
+shift-mode and min models and their check against flat timing; the
+integration notes (`doc/integration.rst`); a directed test written from the
+interface specification (`tests/directed/`); the functional ECO of revision 1;
+and the 1,200 MHz grade's layout, timing, views and own checks.
 
-Open: nothing on the pending list. Weaknesses that pass their limits:
+Open, in `signoff/pending`, all on the grade:
 
-- The worst setup path at SS still starts at `eq_tready` (+12.3 ps in release
-  1.1, +12.1 ps in the ECO, into the pass control).
-- Hold at FF has 8.3 ps to spare in release 1.1 and 8.1 ps in the ECO, in both
-  modes.
-- Three control mutants survive the top-level testbench (sign-off `mutants`,
-  85% against 70%, on both levels), because none can change a port of the top.
-  Unit testbenches catch each of them (`doc/verification.rst`, Coverage and
-  mutants).
+- `bench` run `test=gap`: the locked testbench does not finish it at the
+  grade's period. Its search for a clk_cfg edge in a given quarter of the
+  clk_fast cycle never ends, since 10 ns is 12.000005 clk_fast periods of
+  833.333 ps, and its 400 us watchdog stops it. It fails the same way on
+  revision 1's RTL, and passes at 0.888889, 0.85 and 0.82 ns. The other 15 runs
+  pass on the grade's RTL.
+- `gatesim` runs `test=gap` on the synthesized and the final netlist, for the
+  same reason; every other gate-level run passes.
+- `coverage` and `mutants`: both need every run to pass, so neither is
+  measured on the grade's RTL. The grade changes `orxeq_spectral` and
+  `orxeq_fir` only; revision 1 has 99.1% line and 98.1% branch coverage and
+  85% of control mutants killed at 1,125 MHz.
+
+Weaknesses that pass their limits:
+
+- The grade has little room: setup +5.3 ps at SS (`access_addr` into the
+  register port's read data), hold +5.3 ps at FF in shift and +5.5 ps in func,
+  clk_fast insertion 345.8 ps against 350, clock-pin slew 58.8 ps against 60,
+  and `obs_tdata` +10.1 ps, where the hold repair put two hold buffers (231 ps
+  at SS) between the pin and its register.
+- The grade's abstract equals release 1.2's in size, pins and layers, but its
+  obstruction reaches 0.15 µm higher (127.187 µm against 127.037 µm) and the
+  pins come in another order in the file (`doc/integration.rst`, Speed grade
+  at 1,200 MHz).
+- The worst setup path of release 1.1 and 1.2 at SS still starts at `eq_tready`
+  (+12.3 ps and +12.1 ps). Hold at FF has 8.3 ps and 8.1 ps to spare.
+- Three control mutants survive the top-level testbench on release 1.1 and 1.2
+  (sign-off `mutants`, 85% against 70%), because none can change a port of the
+  top. Unit testbenches catch each of them (`doc/verification.rst`, Coverage
+  and mutants).
 - The timing models leave out the paths of the divided clocks, which have no
   port to refer to, so 14 ports (the resets and the scan ports of the divided
-  chains) have their worst flat path outside the models.
+  chains) have their worst flat path outside the models, on every level.
 - Three outcomes of the new `CMD_REJECTED` cause are specified but not tested:
   a rejected write in the clk_fast cycle of another `STATUS` event, one
   abandoned by `rst_cfg_n`, and the `cfg_irq` pulse between a clear and a
@@ -162,58 +198,60 @@ Open: nothing on the pending list. Weaknesses that pass their limits:
 - The ECO's new cells reach release 1.1's start nets through 15 buffers, which
   the patched synthesis does not have; `equiv` proves the result equal to the
   patched netlist.
+- SRAM timing and power rest on the macros' typical-only views, so paths
+  through them, the power and the IR drop are estimates.
 
 ## Targets
 
-The figures are those of the released database, the ECO `orxeq_eco1`, from run
-release-4 (commit 30f4f4e): the sign-off run unless the source says otherwise.
-Release 1.1's own figures are in `runs/eco1.rst` beside them.
+Release 1.2's figures are those of the ECO `orxeq_eco1`, the grade's those of
+`orxeq_1200`, both from run release-5 (commit cd4a707): the sign-off run unless
+the source says otherwise. The grade's limits are the same but for the periods,
+the crossing bound and the SRAM power figures.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Estimate, trigger to loaded taps | at most 20,000 clk_div4 cycles | 18,847 | bench workload run, sign-off `goals` |
-| Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | bench workload run, sign-off `goals` |
-| Setup WNS, func, 5% OCV | 0 ps | SS +12.1, TT +150.7, FF +227.1 ps | sign-off `slack` |
-| Hold WNS, func | 0 ps | SS +21.7, TT +18.5, FF +8.1 ps | sign-off `slack` |
-| Hold WNS, shift (scan capture included) | 0 ps | SS +18.2, TT +17.1, FF +8.1 ps | sign-off `slack` |
-| Slew | 320 ps | worst 285.7 ps at SS, no pin over | sign-off `electrical` |
-| Insertion delay at SS, routed | 350 ps clk_fast, 420 ps divided | 334.7 / 343.1 / 329.5 ps (late, with derates) | `make eco1-checks` |
-| Skew at SS, routed | 80 ps within and across | 39.9 / 63.1 / 51.8 within, 63.1 clk_div2 to clk_fast, 56.9 clk_div4 to clk_fast | `make eco1-checks` |
-| Clock-pin slew at TT | 60 ps | 52.1 ps | sign-off `clocks` |
-| IR drop | at most 3% per rail | 2.26% VDD, 1.30% VSS | sign-off `ir` |
-| Power, workload at TT | none | 59.8 mW (46.1 mW of it the SRAMs' stated figures, an estimate) | sign-off `power` |
-| DRC, LVS | clean | 0 judged markers, LVS clean | sign-off `drc`, `lvs` |
-| Router markers | none | 0 | sign-off `routing` |
-| SLVT share | at most 28% of cells | 5.13% | `make eco1-checks` |
-| Utilization | 52% at freeze | 52.2% placed (release 1.1), 54.9% final | `make eco1-checks` |
-| Outline | 25,654 to 25,657 µm² | 201.312 × 127.44 µm die, 25,655 µm² | sign-off `goals` |
-| Signal layers | M1 to M7 | none above M7 | sign-off `routing` |
-| Cells | about 50,000 placed | 47,676 synthesized (patched RTL), 50,627 placed in the final layout (release 1.1: 50,519) | sign-off `size`, `placement` |
-| Timing models against flat timing | within 5 ps at every port | setup +2.9 ps, hold -2.9 ps at most (3,376 comparisons) | `make eco1-checks` (model check) |
-| Line and branch coverage | 90% | 99.1% lines, 98.1% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 control | 100%, 85% | sign-off `mutants` |
-| ECO: start cells moved, resized | none | 0, 0 | sign-off `frozen`, `goals` |
-| ECO: cells added, removed | at most 160, 34 | 142, 34 | sign-off `frozen`, `goals` |
-| ECO: nets rerouted | at most 405 | 375 | sign-off `frozen`, `goals` |
-| ECO: ports, pins, pin order, outline, clock tree, placement | unchanged from release 1.1 | unchanged (34 removed cells listed) | sign-off `frozen` |
+| Target | Limit | Release 1.2 (1,125 MHz) | Grade `orxeq_1200` (1,200 MHz) | Source |
+|---|---|---|---|---|
+| clk_fast period | 888.889 / 833.333 ps | 888.889 ps | 833.333 ps | sign-off `sdc` |
+| Estimate, trigger to loaded taps | at most 20,000 clk_div4 cycles | 18,847 | 18,847 | bench workload run, sign-off `goals` |
+| Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | 16 × 2 = 32 | bench workload run, sign-off `goals` |
+| Setup WNS, func, 5% OCV | 0 ps | SS +12.1, TT +150.7, FF +227.1 ps | SS +5.3, TT +121.8, FF +182.8 ps | sign-off `slack` |
+| Hold WNS, func | 0 ps | SS +21.7, TT +18.5, FF +8.1 ps | SS +16.5, TT +15.0, FF +5.5 ps | sign-off `slack` |
+| Hold WNS, shift (scan capture included) | 0 ps | SS +18.2, TT +17.1, FF +8.1 ps | SS +12.0, TT +12.9, FF +5.3 ps | sign-off `slack` |
+| Crossing and reset bound | one clk_fast period | 888.889 ps | 833.333 ps | sign-off `sdc` |
+| Slew | 320 ps | worst 285.7 ps at SS, no pin over | worst 287.7 ps at SS, 290.9 ps at FF, no pin over | sign-off `electrical` |
+| Insertion delay at SS, routed | 350 ps clk_fast, 420 ps divided | 334.7 / 343.1 / 329.5 ps | 345.8 / 343.9 / 335.7 ps | own checks |
+| Skew at SS, routed | 80 ps within and across | at most 63.1 ps | 53.7 / 67.6 / 36.5 within, at most 67.1 across | own checks |
+| Clock-pin slew at TT | 60 ps | 52.1 ps | 58.8 ps | sign-off `clocks` |
+| IR drop | at most 3% per rail | 2.26% VDD, 1.30% VSS | 1.99% VDD, 1.39% VSS | sign-off `ir` |
+| Power, workload at TT | none | 59.8 mW (46.1 mW the SRAMs' stated figures) | 63.6 mW (49.1 mW the SRAMs' stated figures) | sign-off `power` |
+| DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | sign-off `drc`, `lvs` |
+| Router markers | none | 0 | 0 | sign-off `routing` |
+| SLVT share | at most 28% of cells | 5.13% | 5.16% | own checks |
+| Utilization | 52% at freeze | 54.9% final | 52.6% placed, 55.6% final | own checks |
+| Outline | 25,654 to 25,657 µm² | 201.312 × 127.44 µm | the same | sign-off `goals` |
+| Signal layers | M1 to M7 | none above M7 | none above M7 | sign-off `routing` |
+| Cells | about 50,000 placed | 50,627 placed | 51,643 placed (48,010 synthesized) | sign-off `placement`, `size` |
+| Timing models against flat timing | within 5 ps at every port | +2.9 / -2.9 ps at most | +2.8 / -2.8 ps at most | own checks (model check) |
+| Line and branch coverage | 90% | 99.1% lines, 98.1% branches | not measured (open) | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 control | 100%, 85% | not measured (open) | sign-off `mutants` |
+| ECO: cells added, removed, moved | at most 160, 34, 0 | 142, 34, 0 | not applicable | sign-off `frozen`, `goals` |
 
 ## Rebuild
 
-`make signoff` rebuilds both levels from the committed files: release 1.1 into
-`build/orxeq/` and the ECO into `build/orxeq_eco1/`, then runs the sign-off
-command on each and the own checks on each database. `make` alone builds
+`make signoff` rebuilds all three levels from the committed files: release 1.1
+into `build/orxeq/`, the ECO on its final database into `build/orxeq_eco1/`,
+and the grade beside them from its own copy of the sources into
+`build/orxeq_1200/`. It then runs the sign-off command on each, with the
+figures recorded, and the own checks on each database. `make` alone builds
 release 1.1's database and views as before, and its committed views still
-compare equal. `make eco1` builds the ECO from release 1.1's final database,
-applying the patch to a copy in `build/orxeq_eco1/src/`. Run release-4 took
-119.6 minutes with `THREADS=14` on 15 cores: 57.5 minutes for release 1.1 to
-GDS and views, then 28.5 for the ECO to GDS and views while release 1.1 was
-signed off (its detailed routing 12.4), 15.5 for the ECO's sign-off beside
-release 1.1's own checks, and 18.1 for the ECO's own checks. Other work shared
-the machine during the run. The ECO's own stages run with
-`ECO_THREADS` (8), so that its routing repeats whatever release 1.1 is built
-with. Release 1.1's detailed routing peaks at about 11 GB of memory, the
-ECO's at 10 GB. The clean build of release-4 gave the same databases as the
-builds from which the committed views were taken, to the byte in every view.
+compare equal. `make eco1` builds the ECO, and `make grade` the grade, each
+applying its patches to a copy in its own `src/`. Run release-5 took 121 minutes with `THREADS=14` on 15 cores: release 1.1
+reached its views after 51 minutes and the grade, built beside it, after 69;
+the ECO followed after 77; the three sign-off runs ended after 75, 97 and 96
+minutes, and the own checks took the rest. The ECO's and the
+grade's stages run with their own thread counts (`ECO_THREADS`,
+`GRADE_THREADS`, 8 each), so that their routing repeats whatever release 1.1 is
+built with. Detailed routing peaks at about 11 GB of memory for release 1.1
+and 10 GB for the ECO and the grade.
 
 ## Hand-off views
 
@@ -228,16 +266,18 @@ with the SRAMs as black boxes. Each model is written in a session with its own
 corner alone. The chip reads a model with `read_liberty -max` and its min model
 with `read_liberty -min` (`doc/integration.rst`, Min models). The abstract and
 the models are committed in `views/` for release 1.1 (`make commit-views`) and
-in `views/orxeq_eco1/` for release 1.2 (`make eco1-commit-views`), and each
-sign-off configuration's `rebuilt` check compares them with the rebuilt ones.
+in `views/orxeq_eco1/` for release 1.2 (`make eco1-commit-views`) and in
+`views/orxeq_1200/` for the grade (`make grade-views`, `make
+grade-commit-views`), and each sign-off configuration's `rebuilt` check
+compares them with the rebuilt ones.
 The ECO's abstract is equal to release 1.1's. `make check-models` times each
 model pair at the ports against flat timing of the same database.
 
 ## Tools
 
 - `signoff`, the installed sign-off command, configured in `signoff/orxeq.toml`
-  (release 1.1) and `signoff/orxeq_eco1.toml` (the ECO), which share
-  `signoff/orxeq.block.toml`. Only its `SIGNOFF PASS` counts as signed off.
+  (release 1.1), `signoff/orxeq_eco1.toml` (the ECO) and
+  `signoff/orxeq_1200.toml` (the grade), which share `signoff/orxeq.block.toml`. Only its `SIGNOFF PASS` counts as signed off.
 - Yosys 0.69 with `read_slang` and its ABC (`yosys-abc`), OpenROAD,
   Verilator 5, Icarus Verilog, KLayout, GNU patch, and Python 3 with NumPy
   (`/usr/bin/python3`).
@@ -248,13 +288,16 @@ model pair at the ports against flat timing of the same database.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests and `signoff run --only design,bench` on the patched copy |
+| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, `signoff run --only design,bench`, and its flow through placement with `signoff run --early` and the floorplan check, beside release 1.1's |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `trim`, `final` | the flow stages of release 1.1, each saving its database in `build/orxeq/` |
 | `make eco1` | the functional ECO on release 1.1's final database, in `build/orxeq_eco1/` |
 | `make eco1-source` | the patched copy of the RTL and tests in `build/orxeq_eco1/src/` |
 | `make eco1-views`, `eco1-checks`, `eco1-commit-views` | the ECO's views, own checks and committed views |
 | `make eco1-except` | prints the frozen table's `except` list from the ECO's build |
-| `make signoff` | both levels to GDS, then the whole `signoff run` of each and the project's own checks on each |
+| `make grade` | the 1,200 MHz grade to GDS in `build/orxeq_1200/` (`grade-place` through placement) |
+| `make grade-source` | the copy of the sources with revision 1's and the grade's patches in `build/orxeq_1200/src/` |
+| `make grade-views`, `grade-checks`, `grade-commit-views` | the grade's views, own checks and committed views |
+| `make signoff` | all three levels to GDS, then the whole `signoff run` of each and the project's own checks on each |
 | `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, model check, floorplan |
 | `make views` | hand-off views in `build/orxeq/views/` (LEF, Liberty per corner and mode, SDC, netlist, SPEF, GDS) |
 | `make check-models` | the timing models and min models against flat timing at the ports |
@@ -281,8 +324,9 @@ of every tool (default 4).
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis and OpenROAD stage scripts |
 | `scripts/` | own checks, CI script, layout picture, twiddle table generator |
-| `signoff/` | the sign-off configurations of both levels, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the three levels, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, integration |
-| `views/` | the committed abstract and timing models, release 1.2's in `views/orxeq_eco1/` |
+| `views/` | the committed abstract and timing models, release 1.2's in `views/orxeq_eco1/`, the grade's in `views/orxeq_1200/` |
 | `eco/` | the patch of the functional ECO: RTL and tests of revision 1 |
+| `grade/` | the timing patches of the 1,200 MHz grade, applied after revision 1's |
 | `runs/` | the run table, the records of deciding runs and `signoff.csv` |
