@@ -486,3 +486,20 @@ are equal to those of runs release-4 and grade-1.
    * - IR drop VDD / VSS
      - 2.26% / 1.30%
      - 1.99% / 1.39%
+
+The release runs, ``signoff run signoff/NAME.toml --release`` on the build of
+release-5 from the project's folder at commit a9da467, with the figures above
+recorded, compared the lock, the record and the committed views. A first try
+with all three side by side was stopped by the kernel's out-of-memory killer
+after about five minutes, while their mutant and gate-level builds overlapped.
+Run two at a time, release 1.1's took 25.2 minutes, the grade's 16.1 and the
+ECO's 9.2 minutes, and they ended::
+
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF FAIL orxeq_1200 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+Each passed its lock (3 items for release 1.1 and the grade, 2 for the ECO),
+its record (19 of 19 figures each) and its committed views (11 of 11 each).
+A release run takes no pending row, so the grade's four open items fail there,
+as its pending list says; every other check of the grade passed again.

@@ -70,6 +70,18 @@ and timing check of it passed, and what stays open is the locked testbench's
 `test=gap`, which does not finish at the grade's period, and the checks that
 need it (Closed and open, below).
 
+The release runs, `signoff run signoff/NAME.toml --release` on release-5's
+build from the project's folder at commit a9da467 (the recorded figures in
+place), compared the lock, the record and the committed views, and ended:
+
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF FAIL orxeq_1200 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+A release run takes no pending row, so the grade's four open items fail there;
+its lock, record (19 of 19) and committed views (11 of 11) passed, as did
+those of the other two levels (`runs/signoff.rst`, Release-5).
+
 ### What changed in release 1.3
 
 Radio units whose converter clock runs at 1,200 MHz need the block faster in
