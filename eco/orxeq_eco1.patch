@@ -65,7 +65,7 @@
      for (k = 0; k < 32; k++)
        expect_register(ADDR_TAP + 16'(k), 32'h0, $sformatf("%s TAP[%0d]", what, k));
      if (cfg_irq !== 1'b0)
-@@ -1363,6 +1364,26 @@
+@@ -1382,6 +1383,26 @@
          check_equal("read in the first cycle after rst_fast_n", rdata, 32'h7);
        end
      join
@@ -92,7 +92,7 @@
      // Long enough for the aborted estimate to have finished had it gone on
      while ($realtime < reset_time + 50000.0 * fast_period)
        @(posedge clk_fast);
-@@ -1639,6 +1660,30 @@
+@@ -1658,6 +1679,30 @@
      end
    endtask
  
@@ -123,7 +123,7 @@
    task automatic gap_abort_quickly();
      @(negedge clk_fast);
      ref_tvalid = 1'b1;
-@@ -1659,20 +1704,36 @@
+@@ -1678,20 +1723,36 @@
  
      // Reset values and unlisted addresses
      check_reset_values("after reset");
@@ -168,7 +168,7 @@
      check_reset_values("after writes to read-only and unlisted addresses");
  
      // Write masks
-@@ -1717,6 +1778,7 @@
+@@ -1736,6 +1797,7 @@
      expect_register(ADDR_DROP_COUNT, 32'h0005_FFFF, "DROP_COUNT saturated");
      cfg_write(ADDR_DROP_COUNT, 32'h12345678);
      expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a second write");
@@ -176,7 +176,7 @@
      drive_random_streams(7, 1'b1, 1'b0);
      drive_random_streams(65540, 1'b0, 1'b1);
      wait_fast_cycles(20);
-@@ -1747,6 +1809,17 @@
+@@ -1766,6 +1828,17 @@
      ready_hold_index = 100;
      start_capture();
      drive_case_streams(-1, -1);
@@ -194,7 +194,7 @@
      wait_out_index(100, 200000, "regs: pass");
      cfg_write(ADDR_CTRL, CMD_START);
      ready_hold_index = -1;
-@@ -1759,6 +1832,7 @@
+@@ -1778,6 +1851,7 @@
      value[TAP_SAT] = case_expect[2][0];
      value[21:16] = case_expect[0][5:0];
      check_equal("STATUS after estimate, deferred START and gap", sticky, value);

@@ -954,20 +954,38 @@ module orxeq_tb;
   endtask
 
   // A CTRL write raced against a gap, both timed from one clk_cfg falling
-  // edge. TVALID drops the offset in clk_fast cycles after it, and cfg_req
-  // rises three clk_cfg cycles (33.75 clk_fast cycles) after it. A phase of
-  // 0 to 3 picks the edge by its quarter of the clk_fast cycle, because the
-  // cycle in which the write takes effect moves with that phase.
+  // edge that lies a fraction f into the clk_fast cycle. TVALID rises at the
+  // next clk_fast falling edge and drops offset cycles later, which is
+  // offset + 1 - f clk_fast cycles after the edge. cfg_req rises three
+  // clk_cfg cycles after it, which with the gap run's clk_cfg period is
+  // 33.5625 clk_fast cycles at 0.888889 ns and 36.1875 at 0.833333 ns. A
+  // phase of 0 to 3 picks the edge by its quarter of the clk_fast cycle,
+  // because the cycle in which the write takes effect moves with that phase.
+  localparam int PHASE_SEARCH_EDGES = 16;  // every sixteenth of the cycle once
+
   task automatic gap_race(input int offset, input int phase, input logic [31:0] command,
                           output logic [31:0] status);
     logic [31:0] rdata;
     real         position;
+    int          quarter;
+    int          edges;
     clear_sticky();
     start_capture();
+
+    // Phase search
+    edges = 0;
     do begin
       @(negedge clk_cfg);
+      edges++;
       position = $realtime / fast_period;
-    end while (phase >= 0 && int'($floor(4.0 * (position - $floor(position)))) != phase);
+      quarter = int'($floor(4.0 * (position - $floor(position))));
+      if (phase >= 0 && quarter != phase && edges >= PHASE_SEARCH_EDGES) begin
+        fail($sformatf("gap race: no clk_cfg falling edge in quarter %0d of the clk_fast cycle within %0d edges (clk_cfg %0.6f ns, clk_fast %0.6f ns)",
+                       phase, edges, cfg_period / 1ns, fast_period / 1ns));
+        $finish;
+      end
+    end while (phase >= 0 && quarter != phase);
+
     fork
       begin
         @(negedge clk_fast);
@@ -1026,6 +1044,7 @@ module orxeq_tb;
         end
       end
     end
+    $display("START race: %0d rejected and %0d taken, first taken at offset %0d", refused, accepted, boundary);
     if (refused == 0 || accepted < 8)
       fail($sformatf("START race: %0d rejected and %0d taken, the sweep missed the end of the estimate", refused, accepted));
 
@@ -1888,6 +1907,7 @@ module orxeq_tb;
 
   initial begin : main
     real period_value;
+    int  gap_cfg_periods;
 
     errors = 0;
     run_started = 1'b0;
@@ -1957,6 +1977,24 @@ module orxeq_tb;
       "regs":         cfg_phase = 2.333ns;
       default: ;
     endcase
+
+    // The gap races need clk_cfg falling edges in every quarter of the
+    // clk_fast cycle, which a fixed 10 ns never gives where it is a whole
+    // number of clk_fast cycles (12 at 0.833333 ns). The gap run therefore
+    // uses n + k/16 clk_fast cycles with k odd, the value nearest 10 ns. It
+    // is off by at most 1/16 of a clk_fast cycle (0.06 ns at 0.95 ns), and 16
+    // successive edges visit every sixteenth of the cycle. Both clk_cfg edges
+    // fall on odd 64ths of the cycle, clear of the clk_fast edges and of the
+    // quarter boundaries. +gap_cfg_periods=N sets exactly N cycles instead,
+    // which holds every falling edge at one phase, so the phase search of
+    // gap_race must give up.
+    if (test_name == "gap") begin
+      if ($value$plusargs("gap_cfg_periods=%d", gap_cfg_periods))
+        cfg_period = real'(gap_cfg_periods) * fast_period;
+      else
+        cfg_period = fast_period * (2.0 * $floor(80.0ns / fast_period) + 1.0) / 16.0;
+      cfg_phase = fast_period * (3.0 + 21.0 / 64.0);
+    end
     settings_ready = 1'b1;
 
     power_on_reset();
