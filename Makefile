@@ -360,6 +360,12 @@ eco1-views: eco1
 eco1-commit-views: eco1
 	$(ECO_MAKE) commit-views COMMIT_DIR=views/$(ECO_NAME)
 
+# Deliberate faults of revision 1's register port, each applied to a copy of the ECO's sources,
+# must fail the test written for its outcome
+.PHONY: eco1-faults
+eco1-faults: $(ECO_SRC)/patched
+	bash tests/faults/revision1/run.sh
+
 # The ECO keeps release 1.1's scan chains, and its clock check reads the ECO's sign-off parasitics
 eco1-checks: eco1
 	$(ECO_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt \
@@ -409,7 +415,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES=$(GRADE
 	CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) THREADS=$(GRADE_THREADS) PORT_REGISTERS='ref_* obs_* eq_*' \
 	PIN_LEF=views/orxeq_eco1/orxeq.lef
 
-.PHONY: grade grade-source grade-views grade-checks grade-commit-views
+.PHONY: grade grade-source grade-views grade-checks grade-commit-views grade-faults
 grade-source: $(GRADE_SRC)/patched
 $(GRADE_SRC)/patched: eco/$(ECO_NAME).patch $(GRADE_PATCHES) $(ECO_COPIED)
 	rm -rf $(GRADE_SRC)
@@ -433,6 +439,11 @@ grade-views: grade
 
 grade-commit-views: grade
 	$(GRADE_MAKE) commit-views COMMIT_DIR=views/$(GRADE_NAME)
+
+# The faults of revision 1 on the grade's sources, at the grade's period
+grade-faults: $(GRADE_SRC)/patched
+	SOURCE_DIR=$(GRADE_SRC) BUILD_DIR=$(GRADE_BUILD)/faults \
+	  PERIOD_NS=$$(awk 'BEGIN { printf "%.6f", $(GRADE_PERIOD_PS) / 1000 }') bash tests/faults/revision1/run.sh
 
 grade-checks: grade
 	$(GRADE_MAKE) checks SIGNOFF_SPEF=build/signoff_1200/parasitics/CORNER.spef \

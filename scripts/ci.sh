@@ -57,6 +57,7 @@ step floorplan env CHECK_ODB=build/orxeq/4_place.odb \
 step eco_source make eco1-source
 step eco_unit_regs bash build/orxeq_eco1/src/tests/unit/regs/run.sh
 step eco_directed bash build/orxeq_eco1/src/tests/directed/run.sh
+step eco_faults make eco1-faults
 step eco_sources signoff_step signoff/orxeq_eco1.toml --only design,bench --out build/signoff_ci_eco1
 
 # SIGN-OFF OF THE GRADE'S SOURCES
@@ -64,6 +65,7 @@ step eco_sources signoff_step signoff/orxeq_eco1.toml --only design,bench --out 
 step grade_unit_fir bash build/orxeq_1200/src/tests/unit/fir/run.sh
 step grade_unit_spectral bash build/orxeq_1200/src/tests/unit/spectral/run.sh
 step grade_directed bash build/orxeq_1200/src/tests/directed/run.sh
+step grade_faults make grade-faults
 step grade_sources signoff_step signoff/orxeq_1200.toml --only design,bench --out build/signoff_ci_1200
 
 if wait $grade_pid; then
