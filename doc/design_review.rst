@@ -118,7 +118,8 @@ test or run that covers the case.
      - serious
      - TVALID low inside a window aborts the estimate, sets ``CAPTURE_GAP``
        and keeps the old taps.
-     - Bench run gap, on each stream.
+     - Bench run gap, on each stream, on every level: release 1.1 and the
+       ECO at 888.889 ps and the 1,200 MHz grade at 833.333 ps.
    * - R4
      - A white signal at -15 dBFS leaves about 3.5 LSB per bin once the 32-bit
        sums are cut to the upper 16 bits for the inverse transform, so lag 0

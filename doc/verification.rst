@@ -90,7 +90,10 @@ netlists.
      - random ``eq_tready``, AXI stability, tap reads across a copy
    * - gap
      - a one-cycle TVALID gap on each stream (R3), a START swept across the end
-       of an estimate, two STATUS events in one cycle
+       of an estimate, two STATUS events in one cycle. The run sets clk_cfg to
+       n + k/16 clk_fast periods (k odd, nearest 10 ns), so that its races
+       reach every quarter of the clk_fast cycle at any clk_fast period from
+       0.80 to 0.95 ns, and its phase search fails after 16 clk_cfg edges
    * - commands
      - every command accepted and rejected, tap window, LOAD_TAPS at a frame
        boundary, a START in mid-frame with ``eq_tready`` low (R1)
@@ -246,46 +249,115 @@ patched RTL:
 - The directed test, the register unit test and the four-state testbench check
   the same points at their own level.
 
-On release 1.1's RTL the changed checks fail, and only they: 34 in the
-top-level testbench (``regs``, ``reset_fast``, ``reset_both``), 33 in the
-directed test and 30 in the unit test, each on ``CMD_REJECTED``, ``cfg_irq`` or
-``REVISION``. Every other check passes on both revisions. CI runs the ECO's
+On release 1.1's RTL the changed checks fail, and only they, each on
+``CMD_REJECTED``, ``cfg_irq`` or ``REVISION``. With the tests of release 1.3.1
+(commit 9f8055c, every run continued past its first error) that is 45 in the
+top-level testbench (``regs``, ``tone``, ``zero``, ``reset_fast``,
+``reset_both``), 80 in the directed test and 30 in the unit test. Release 1.2's
+tests gave 34, 33 and 30. Every other check passes on both revisions. CI runs the ECO's
 ``design`` and ``bench`` checks, its unit and directed tests. ``make signoff``
 runs the whole sign-off of ``signoff/orxeq_eco1.toml`` (mutants and coverage of
 the patched RTL included) and the project checks on the ECO's database, the
 four-state run on the patched RTL with the patched bench.
 
-Not tested: a rejected write in the same clk_fast cycle as another ``STATUS``
-event (only the ``CTRL`` rejection is swept against a capture gap), a rejected
-write abandoned by ``rst_cfg_n``, whose outcome the specification leaves open,
-and whether ``cfg_irq`` pulses low between a clear and a rejected write that
-follows at once, where the order is free.
+Three outcomes of a rejected write, which release 1.2 left untested, have
+tests of their own in the ECO patch since release 1.3.1. Each was written from
+the interface specification (Meeting requests, Resets), and each is seen to
+fail on a deliberate fault of revision 1's RTL, applied to a copy of the ECO's
+sources by ``make eco1-faults`` (``tests/faults/revision1/``), which CI runs on
+the ECO's and the grade's sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Test
+     - Fault caught
+   * - rejected write in the clk_fast cycle of ``CAPTURE_GAP``, ``FRAME_DONE``
+       or ``DONE``: both bits set
+     - top-level bench, runs ``regs``, ``tone`` and ``zero``. STATUS reads
+       raced against the event find its cycle by bisection, and writes to
+       ``ID``, ``CONFIG``, ``SCALE``, 0x000B and 0xFFFF are then raced at
+       that cycle and one or two cycles on each side. Each must leave exactly
+       the event's bit, ``CMD_REJECTED`` and the expected levels, and the
+       written register unchanged (``SCALE`` takes the estimate's value)
+     - ``rejected_write_lost_at_gap``, ``_at_frame_done``, ``_at_done``
+       (``CMD_REJECTED`` not set when the event fires in the same cycle).
+       Each fails only the write at the calibrated cycle, for example
+       ``write to 0x0009 raced with the end of an estimate at offset 58:
+       STATUS 0x00000504, expected 0x00002504``
+   * - rejected write abandoned by ``rst_cfg_n``: ``cfg_ack`` low within 2
+       clk_cfg cycles, ``CMD_REJECTED`` free, nothing else changed
+     - directed test. A write to one of seven ignored addresses, cut by
+       ``rst_cfg_n`` in clk_cfg cycles 0 to 9 after ``cfg_req`` at four points
+       in the cycle (40 points), once idle and once with an estimate running.
+       It checks the abandon, STATUS (levels as before, ``CMD_REJECTED``
+       either value), ``cfg_irq`` equal to ``CMD_REJECTED`` 4 cycles after the
+       side leaves reset, the register map, and the next transfer
+     - ``abandoned_request_served_again`` (the fast side serves the abandoned
+       request again) and ``irq_misses_abandoned_reject`` (a bit set during
+       ``rst_cfg_n`` never reaches ``cfg_irq``)
+   * - ``cfg_irq`` between a clear of ``CMD_REJECTED`` and a rejected write
+       that follows: the order is free
+     - directed test. The rejected write starts 1 to 7 clk_cfg cycles after
+       the clear's ``cfg_ack``, five times each. ``cfg_irq`` must be high from
+       4 cycles after the second ``cfg_ack`` on, fall at most once and not
+       before the clear, and show its low pulse when the write starts more
+       than 4 cycles after the clear's ``cfg_ack``; STATUS reads exactly
+       ``CMD_REJECTED``
+     - ``status_read_acknowledges_irq`` and
+       ``reject_after_clear_kept_from_irq`` (``cfg_irq`` low 6 and 9 cycles
+       after the rejected write's ``cfg_ack``)
+
+The event races need the cycle in which a STATUS read samples to be the cycle
+in which a write at the same time takes effect. The specification does not say
+so, and the three faults, each caught only at the calibrated cycle, show that
+it holds for this RTL. The DONE race resets the fast side before each trial,
+because the length of an estimate moves by 1 to 4 cycles with the trigger's
+place against the divided clocks. It found the same cycle at clk_fast 0.80,
+0.833333, 0.888889 and 0.95 ns and at six clk_cfg periods from 9.9 to 10.1 ns.
+On revision 1, 35 of 40 abandoned writes set ``CMD_REJECTED`` (none cut in
+cycle 0, three of four in cycle 1), and a back-to-back clear and rejected write
+showed the low pulse in all five trials. Revision 0 fails the new checks that
+need ``CMD_REJECTED`` or ``REVISION``, and passes the abandon, STATUS and
+interrupt checks of the ``rst_cfg_n`` sweep.
+
+Not tested: a pass running during the ``rst_cfg_n`` sweep (the directed test
+starts none), and a fault that hides only the low pulse, since every such fault
+found also delays the fall after a lone clear, which older checks catch.
 
 Speed grade at 1,200 MHz
 ------------------------
 
 The grade ``orxeq_1200`` runs revision 1's RTL with two timing patches
-(``grade/``), and its tests are revision 1's, unchanged. The locked top-level
-testbench runs at the grade's period (``period_ns=0.833333``, which sign-off
-takes from the grade's design file), so its workload gives the grade's power.
-On the grade's RTL 15 of its 16 runs pass, with the estimate at 18,847
-clk_div4 cycles and the output interval at 16 clk_fast cycles as in release 1.2.
-The directed interface test, the four-state run and every unit test pass on the
+(``grade/``), and its tests are revision 1's. The top-level testbench runs at
+the grade's period (``period_ns=0.833333``, which sign-off takes from the
+grade's design file), so its workload gives the grade's power. The estimate
+stays at 18,847 clk_div4 cycles and the output interval at 16 clk_fast cycles,
+as in release 1.2. The directed interface test, the four-state run, every unit
+test and the seven faults of revision 1 (``make grade-faults``) pass on the
 grade's copy. The spectral unit test gained one case for the Welch patch
 (``last_bin_2``, both peaks in bin 255, the last bin written), which fails when
 the shifts are taken in their old cycle. The FIR unit test passes unchanged
 for one, two and three lanes.
 
-The locked run ``test=gap`` does not finish at 833.333 ps, on revision 1's RTL
-as on the grade's. It searches for a clk_cfg edge in a given quarter of the
-clk_fast cycle, and with clk_cfg at 10 ns, which is 12.000005 clk_fast periods,
-that phase does not come before its 400 us watchdog. It passes at 0.888889,
-0.85 and 0.82 ns. Because coverage, mutants and the gate-level runs need every
-run to pass, the grade's coverage and mutants are not measured, and its
-netlists pass every gate-level run but that one. All four stand in the pending
-list. The capture gap itself (R3 in the design review) is checked for the grade only
-by the capture unit test, on ``orxeq_capture``, which the grade leaves as in
-release 1.1.
+Until release 1.3.1 the run ``test=gap`` did not finish at 833.333 ps, because
+its races waited for clk_cfg to drift into a given quarter of the clk_fast
+cycle and 10 ns is 12.000005 clk_fast periods there (``runs/testbench.rst``,
+run gap-1). With the gap run's own clk_cfg period every run passes on the
+grade's RTL and netlists, and the capture gap (R3 in the design review) is
+checked at the grade's period again.
+
+The grade's coverage is 99.2% of lines and 98.0% of branches, and its mutant
+draw catches all 30 mutants and 17 of 20 in control logic. The three survivors
+are the three of release 1.1 and 1.2 (``orxeq_spectral.sv`` line 119,
+``orxeq_solver.sv`` line 150 and ``orxeq_solver_pred.sv`` line 180). The
+grade's Welch patch changes ``orxeq_spectral.sv``, so the first was applied by
+hand to the grade's copy again: the spectral unit testbench reports ``read of
+ref word 256 before its macro is full`` in ``random_7`` and ``ref_late_4``. The
+solver files are those of release 1.1, and on the grade's copy the solver unit
+testbench fails both others as described above (``drain starts at count 7``,
+``predictor stopped 8 times, expected 1``).
 
 Known weaknesses
 ----------------
