@@ -348,8 +348,9 @@ run gap-1). With the gap run's own clk_cfg period every run passes on the
 grade's RTL and netlists, and the capture gap (R3 in the design review) is
 checked at the grade's period again.
 
-The grade's coverage is 99.2% of lines and 98.0% of branches, and its mutant
-draw catches all 30 mutants and 17 of 20 in control logic. The three survivors
+In run release-6 the grade's coverage is 99.2% of lines and 98.0% of
+branches, and its mutant draw catches all 30 mutants and 17 of 20 in control
+logic. The three survivors
 are the three of release 1.1 and 1.2 (``orxeq_spectral.sv`` line 119,
 ``orxeq_solver.sv`` line 150 and ``orxeq_solver_pred.sv`` line 180). The
 grade's Welch patch changes ``orxeq_spectral.sv``, so the first was applied by

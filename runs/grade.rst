@@ -167,6 +167,9 @@ stand in the pending list. ``make grade-checks`` passed: four-state reset, scan
 shift through all 16 chains, clocks, SLVT, the model check (largest difference
 2.8 ps) and the floorplan (55.6% utilization).
 
+The testbench of release 1.3.1 closes those four items on the same database
+(``runs/testbench.rst``, run gap-1, and ``runs/signoff.rst``, Release-6).
+
 ============================  =================  =================
 figure                        release 1.2        grade-1
 ============================  =================  =================

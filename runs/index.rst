@@ -226,3 +226,37 @@ routing stages.
      - 0
      - 7,519.8, 7,528.8 and 7,702.9 (cell area, sign-off)
      - :doc:`signoff`
+   * - gap-1
+     - revisions 0 and 1, bench of commit 218a008 against that of 00f850e
+     - testbench only: ``test=gap`` at 800, 833.333, 850, 888.889 and
+       909.091 ps, passing at all five (the old bench at two)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`testbench`
+   * - reject-1
+     - revision 1 and the grade, tests of commit 9f8055c
+     - testbench only: three rejected-write outcomes tested, seven faults
+       caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`testbench`
+   * - release-6
+     - commit 2c391c4, one ``make signoff`` from a clean checkout, three levels
+     - whole sign-off run of all three: SIGNOFF PASS release 1.1, the ECO and
+       the grade; own checks passed on all three; databases equal to the byte
+       to release-5's
+     - +12.3 release 1.1, +12.1 ECO, +5.3 grade (clk_fast, SS, sign-off)
+     - 0
+     - +8.3, +8.1, +5.3 (FF, sign-off)
+     - 0
+     - 0
+     - 7,519.8, 7,528.8 and 7,702.9 (cell area, sign-off)
+     - :doc:`signoff`

@@ -503,3 +503,72 @@ Each passed its lock (3 items for release 1.1 and the grade, 2 for the ECO),
 its record (19 of 19 figures each) and its committed views (11 of 11 each).
 A release run takes no pending row, so the grade's four open items fail there,
 as its pending list says; every other check of the grade passed again.
+
+Release-6: release 1.3.1, the grade signed off
+----------------------------------------------
+
+Release-6 is one ``make signoff THREADS=14`` from a clean checkout of commit
+2c391c4 with an empty build folder, after the testbench change of runs gap-1
+and reject-1 (``runs/testbench.rst``). It ran as release-5 did. CI ran beside
+it for its first 20 minutes, and two release runs beside its last 15. It took
+133 minutes: release 1.1 reached its views after 56 minutes, the grade after 73
+and the ECO after 82, and the three sign-off runs ended after 80, 101 and 100
+minutes. It ended::
+
+    SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF PASS orxeq_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF PASS orxeq_1200: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    checks passed (make checks, release 1.1)
+    checks passed (make eco1-checks, the ECO)
+    checks passed (make grade-checks, the grade)
+
+The three final databases are equal to the byte to those of release-5, and
+each level's views (abstract and ten models) to release-5's and to the
+committed ones. The GDS files have the same 8.1 to 8.2 million records as
+release-5's and differ only in the date fields of their library and structure
+headers. The figures that ``--record`` wrote to ``runs/signoff.csv`` are
+unchanged. The functional checks, which the new testbench changed, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - orxeq (release 1.1)
+     - orxeq_eco1 (release 1.2)
+     - orxeq_1200 (the grade)
+   * - bench
+     - 16 of 16 items, 111 s
+     - 16 of 16 items, 150 s
+     - 16 of 16 items, 147 s
+   * - gatesim
+     - 24 of 24 runs, 728 s
+     - 24 of 24 runs, 1,043 s
+     - 24 of 24 runs, 1,031 s
+   * - coverage, lines / branches
+     - 99.14% / 98.08%
+     - 99.14% / 98.08%
+     - 99.15% / 98.00%
+   * - mutants, all / control
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 17 of 20
+
+The control survivors are the same three on every level (``orxeq_spectral.sv``
+line 119, ``orxeq_solver.sv`` line 150, ``orxeq_solver_pred.sv`` line 180),
+each caught by a unit testbench (``doc/verification.rst``).
+
+The release runs, ``signoff run signoff/NAME.toml --release`` on release-6's
+build from the project's folder at commit 2c391c4, the locked limits beside it,
+ended:
+
+::
+
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1's took 25.7 minutes, the ECO's 15.2 and the grade's 10.6; the
+first two ran beside the end of release-6 and the grade's beside them, with
+at least 27 GB of memory free throughout. Each passed its lock (3 items for
+release 1.1 and the grade, 2 for the ECO), its record (19 of 19 figures) and
+its committed views (11 of 11), and the ECO its ``frozen`` table (7 of 7).

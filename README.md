@@ -8,14 +8,16 @@ recursion in FP32, and filters the captured observation with those taps for the
 EVM and ACLR metrics block. It is one flat ASAP7 level of about 50,000 placed
 cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
-Release 1.3 adds a speed grade, `orxeq_1200`: revision 1 closed at 1,200 MHz
-(clk_fast 833.333 ps) in the same outline, keep-out, pins and power pins, for
-radio units whose converter clock runs at 1,200 MHz. Release 1.2 is revision 1
-of the block at 1,125 MHz: a functional ECO, `orxeq_eco1`, on the routed
-database of release 1.1. Writes that the register port ignored without
-a trace now set `CMD_REJECTED` (and raise `cfg_irq` where its enable is set),
-so that a mistyped address is visible to firmware, and `CONFIG` bits 7:4 read
-the revision, 1 (ORXEQ interface specification, Revisions).
+Release 1.3.1 signs off the speed grade `orxeq_1200` that release 1.3 added:
+revision 1 closed at 1,200 MHz (clk_fast 833.333 ps) in the same outline,
+keep-out, pins and power pins, for radio units whose converter clock runs at
+1,200 MHz. It changes the testbenches only, and every database and view is
+equal to the byte to release 1.3's. Release 1.2 is revision 1 of the block at
+1,125 MHz: a functional ECO, `orxeq_eco1`, on the routed database of release
+1.1. Writes that the register port ignored without a trace now set
+`CMD_REJECTED` (and raise `cfg_irq` where its enable is set), so that a
+mistyped address is visible to firmware, and `CONFIG` bits 7:4 read the
+revision, 1 (ORXEQ interface specification, Revisions).
 
 ![Routed layout](doc/images/orxeq_layout.png)
 
@@ -32,55 +34,72 @@ northeast corner.
 
 ## Status
 
-Release 1.3 is commit cd4a707 with the records that follow it. It holds three
-levels, each with its own sign-off configuration:
+Release 1.3.1 is commit 2c391c4 with the records that follow it. It holds
+three levels, each with its own sign-off configuration, and all three are
+signed off:
 
 | Level | What it is | Configuration | Database | Status |
 |---|---|---|---|---|
-| `orxeq` | release 1.1, revision 0 at 1,125 MHz, rebuilt unchanged by `make` | `signoff/orxeq.toml` | `build/orxeq/6_final.odb` | SIGNOFF PASS, run release-5 |
-| `orxeq_eco1` | release 1.2, revision 1 at 1,125 MHz, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-5 |
-| `orxeq_1200` | release 1.3, revision 1 at 1,200 MHz, built from its own copy of the sources | `signoff/orxeq_1200.toml` | `build/orxeq_1200/6_final.odb` | not signed off: SIGNOFF OPEN, run release-5; every physical and timing check passed, the locked `test=gap` and the checks that need it open |
+| `orxeq` | release 1.1, revision 0 at 1,125 MHz, rebuilt unchanged by `make` | `signoff/orxeq.toml` | `build/orxeq/6_final.odb` | SIGNOFF PASS, run release-6 |
+| `orxeq_eco1` | release 1.2, revision 1 at 1,125 MHz, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-6 |
+| `orxeq_1200` | release 1.3, revision 1 at 1,200 MHz, built from its own copy of the sources | `signoff/orxeq_1200.toml` | `build/orxeq_1200/6_final.odb` | SIGNOFF PASS, run release-6 |
 
-One `make signoff THREADS=14` from a clean checkout of commit cd4a707, with an
-empty build folder (run release-5, 121 minutes), rebuilt release 1.1 to GDS,
-built the ECO on its final database and the grade beside them, and ended:
+One `make signoff THREADS=14` from a clean checkout of commit 2c391c4, with an
+empty build folder (run release-6, 133 minutes), rebuilt release 1.1 to
+GDS, built the ECO on its final database and the grade beside them, and ended:
 
     SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
     SIGNOFF PASS orxeq_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
-    OPEN  coverage     1 of 2 items passed, 91 s
-    OPEN  bench        15 of 16 items passed, 115 s
-    OPEN  mutants      0 of 1 items passed, 172 s
-    OPEN  gatesim      22 of 24 items passed, 1149 s
-    SIGNOFF OPEN orxeq_1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS orxeq_1200: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
     checks passed (make checks, release 1.1)
     checks passed (make eco1-checks, the ECO)
     checks passed (make grade-checks, the grade)
 
-Release 1.1's and the ECO's final databases are equal to the byte to those of
-release-4, and the grade's to that of run grade-1, from which its committed
-views were taken; every committed view compared equal. `lock` is not
+The three final databases are equal to the byte to those of release-5 (and so
+to release-4's and grade-1's), every committed view is equal to the byte to
+the one rebuilt, and the GDS files differ only in their date records. The
+recorded figures (`runs/signoff.csv`) came out unchanged. `lock` is not
 applicable in a checkout that has no locked limits beside it, and `record` only
 writes the figures in a run with `--record`. The project's own checks passed on
 all three databases: the four-state reset run (on each level's RTL and bench),
 the scan shift through all 16 chains, clock insertion and skew in both modes at
 SS and FF, the Vt share, the floorplan check and the model check.
 
-Release 1.1 and release 1.2 are signed off. The grade is not: every physical
-and timing check of it passed, and what stays open is the locked testbench's
-`test=gap`, which does not finish at the grade's period, and the checks that
-need it (Closed and open, below).
-
-The release runs, `signoff run signoff/NAME.toml --release` on release-5's
-build from the project's folder at commit a9da467 (the recorded figures in
-place), compared the lock, the record and the committed views, and ended:
+The release runs, `signoff run signoff/NAME.toml --release` on release-6's
+build from the project's folder at commit 2c391c4 (the locked limits beside it, the recorded
+figures in place), compared the lock, the record and the committed views, and
+ended:
 
     SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
-    SIGNOFF FAIL orxeq_1200 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
 
-A release run takes no pending row, so the grade's four open items fail there;
-its lock, record (19 of 19) and committed views (11 of 11) passed, as did
-those of the other two levels (`runs/signoff.rst`, Release-5).
+Each passed its lock, its record (19 of 19 figures) and its committed views
+(11 of 11).
+
+Their records are in `runs/signoff.rst` (Release-6).
+
+### What changed in release 1.3.1
+
+Release 1.3 left the grade open on one run of the top-level testbench.
+`test=gap` races a `CTRL` write against a gap in the streams, and the races
+that must land in a given quarter of the clk_fast cycle waited for clk_cfg,
+at a fixed 10 ns, to drift into it. At 833.333 ps, 10 ns is 12.000005 clk_fast
+periods, so the 400 us watchdog stopped the run, and coverage, mutants and the
+gate-level runs of the grade, which need every run to pass, stayed open. The
+gap run now sets its own clk_cfg period to n + k/16 clk_fast periods (k odd,
+the value nearest 10 ns, within 0.6% of it), so that successive clk_cfg edges
+visit every sixteenth of the clk_fast cycle at any clk_fast period. Its phase
+search gives up after 16 edges with its own message. Every check of the run
+stayed as it was (`runs/testbench.rst`, run gap-1).
+
+The three outcomes of revision 1's rejected writes that release 1.2 left
+untested now have tests in the ECO patch, whose RTL hunk is unchanged: a
+rejected write in the clk_fast cycle of `CAPTURE_GAP`, `FRAME_DONE` and
+`DONE`, one abandoned by `rst_cfg_n`, and `cfg_irq` between a clear and a
+rejected write that follows. Each is seen to fail on a deliberate fault of the
+RTL in a copy (`make eco1-faults`, `make grade-faults`, both in CI), and
+`doc/verification.rst` (Revision 1) lists them (run reject-1).
 
 ### What changed in release 1.3
 
@@ -159,29 +178,16 @@ specification, Inverse FIR).
 
 ### Closed and open
 
-Closed: the RTL, testbench, coverage and mutants of revisions 0 and 1; scan;
-clock trees; routing to GDS; the incremental ECO and the trim round on the
-routed database; setup, hold, slew and every other sign-off check in both
-modes at every corner, on all three levels; the hand-off views with
+Closed: the RTL, testbench, coverage and mutants of revisions 0 and 1 and of
+the grade; scan; clock trees; routing to GDS; the incremental ECO and the trim
+round on the routed database; setup, hold, slew and every other sign-off check
+in both modes at every corner, on all three levels; the hand-off views with
 shift-mode and min models and their check against flat timing; the
 integration notes (`doc/integration.rst`); a directed test written from the
-interface specification (`tests/directed/`); the functional ECO of revision 1;
-and the 1,200 MHz grade's layout, timing, views and own checks.
+interface specification (`tests/directed/`); the functional ECO of revision 1
+and tests of all its specified outcomes; and the 1,200 MHz grade.
 
-Open, in `signoff/pending`, all on the grade:
-
-- `bench` run `test=gap`: the locked testbench does not finish it at the
-  grade's period. Its search for a clk_cfg edge in a given quarter of the
-  clk_fast cycle never ends, since 10 ns is 12.000005 clk_fast periods of
-  833.333 ps, and its 400 us watchdog stops it. It fails the same way on
-  revision 1's RTL, and passes at 0.888889, 0.85 and 0.82 ns. The other 15 runs
-  pass on the grade's RTL.
-- `gatesim` runs `test=gap` on the synthesized and the final netlist, for the
-  same reason; every other gate-level run passes.
-- `coverage` and `mutants`: both need every run to pass, so neither is
-  measured on the grade's RTL. The grade changes `orxeq_spectral` and
-  `orxeq_fir` only; revision 1 has 99.1% line and 98.1% branch coverage and
-  85% of control mutants killed at 1,125 MHz.
+Open: nothing. `signoff/pending` is empty.
 
 Weaknesses that pass their limits:
 
@@ -196,17 +202,23 @@ Weaknesses that pass their limits:
   at 1,200 MHz).
 - The worst setup path of release 1.1 and 1.2 at SS still starts at `eq_tready`
   (+12.3 ps and +12.1 ps). Hold at FF has 8.3 ps and 8.1 ps to spare.
-- Three control mutants survive the top-level testbench on release 1.1 and 1.2
-  (sign-off `mutants`, 85% against 70%), because none can change a port of the
-  top. Unit testbenches catch each of them (`doc/verification.rst`, Coverage
-  and mutants).
+- Three control mutants survive the top-level testbench on every level
+  (sign-off `mutants`, 85% against 70%; on the grade the same three), because
+  none can change a port of the top. Unit testbenches catch each of them, on
+  the grade's copy too (`doc/verification.rst`, Coverage and mutants, Speed
+  grade at 1,200 MHz).
 - The timing models leave out the paths of the divided clocks, which have no
   port to refer to, so 14 ports (the resets and the scan ports of the divided
   chains) have their worst flat path outside the models, on every level.
-- Three outcomes of the new `CMD_REJECTED` cause are specified but not tested:
-  a rejected write in the clk_fast cycle of another `STATUS` event, one
-  abandoned by `rst_cfg_n`, and the `cfg_irq` pulse between a clear and a
-  rejected write that follows at once (`doc/verification.rst`, Revision 1).
+- The races of a rejected write against `CAPTURE_GAP`, `FRAME_DONE` and `DONE`
+  rely on a STATUS read sampling in the cycle in which a write at the same time
+  takes effect, which the specification does not state. Their faults, each
+  caught only at the calibrated cycle, show that it holds for this RTL. The
+  `rst_cfg_n` sweep runs with an estimate, not with a pass (`doc/verification.rst`,
+  Revision 1).
+- The gap run's clk_cfg is a rational multiple of clk_fast (n + k/16 periods),
+  so its crossings see only 16 phases; the other eleven runs keep their fixed
+  clk_cfg periods near 10 ns.
 - The ECO's new cells reach release 1.1's start nets through 15 buffers, which
   the patched synthesis does not have; `equiv` proves the result equal to the
   patched netlist.
@@ -216,7 +228,8 @@ Weaknesses that pass their limits:
 ## Targets
 
 Release 1.2's figures are those of the ECO `orxeq_eco1`, the grade's those of
-`orxeq_1200`, both from run release-5 (commit cd4a707): the sign-off run unless
+`orxeq_1200`, both from run release-6 (commit 2c391c4), which gave every
+figure of run release-5 again from the same databases: the sign-off run unless
 the source says otherwise. The grade's limits are the same but for the periods,
 the crossing bound and the SRAM power figures.
 
@@ -243,8 +256,8 @@ the crossing bound and the SRAM power figures.
 | Signal layers | M1 to M7 | none above M7 | none above M7 | sign-off `routing` |
 | Cells | about 50,000 placed | 50,627 placed | 51,643 placed (48,010 synthesized) | sign-off `placement`, `size` |
 | Timing models against flat timing | within 5 ps at every port | +2.9 / -2.9 ps at most | +2.8 / -2.8 ps at most | own checks (model check) |
-| Line and branch coverage | 90% | 99.1% lines, 98.1% branches | not measured (open) | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 control | 100%, 85% | not measured (open) | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.1% lines, 98.1% branches | 99.2% lines, 98.0% branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 control | 100%, 85% | 100%, 85% | sign-off `mutants` |
 | ECO: cells added, removed, moved | at most 160, 34, 0 | 142, 34, 0 | not applicable | sign-off `frozen`, `goals` |
 
 ## Rebuild
@@ -256,10 +269,11 @@ and the grade beside them from its own copy of the sources into
 figures recorded, and the own checks on each database. `make` alone builds
 release 1.1's database and views as before, and its committed views still
 compare equal. `make eco1` builds the ECO, and `make grade` the grade, each
-applying its patches to a copy in its own `src/`. Run release-5 took 121 minutes with `THREADS=14` on 15 cores: release 1.1
-reached its views after 51 minutes and the grade, built beside it, after 69;
-the ECO followed after 77; the three sign-off runs ended after 75, 97 and 96
-minutes, and the own checks took the rest. The ECO's and the
+applying its patches to a copy in its own `src/`. Run release-6 took 133
+minutes with `THREADS=14` on 15 cores, with CI beside it for its first 20
+minutes: release 1.1 reached its views after 56 minutes and the grade, built
+beside it, after 73; the ECO followed after 82; the three sign-off runs ended
+after 80, 101 and 100 minutes, and the own checks took the rest. The ECO's and the
 grade's stages run with their own thread counts (`ECO_THREADS`,
 `GRADE_THREADS`, 8 each), so that their routing repeats whatever release 1.1 is
 built with. Detailed routing peaks at about 11 GB of memory for release 1.1
@@ -300,11 +314,12 @@ model pair at the ports against flat timing of the same database.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, `signoff run --only design,bench`, and its flow through placement with `signoff run --early` and the floorplan check, beside release 1.1's |
+| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests, the faults of revision 1 and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, the faults of revision 1, `signoff run --only design,bench`, and its flow through placement with `signoff run --early` and the floorplan check, beside release 1.1's |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `trim`, `final` | the flow stages of release 1.1, each saving its database in `build/orxeq/` |
 | `make eco1` | the functional ECO on release 1.1's final database, in `build/orxeq_eco1/` |
 | `make eco1-source` | the patched copy of the RTL and tests in `build/orxeq_eco1/src/` |
 | `make eco1-views`, `eco1-checks`, `eco1-commit-views` | the ECO's views, own checks and committed views |
+| `make eco1-faults`, `grade-faults` | the seven deliberate faults of revision 1 (`tests/faults/revision1/`), each applied to a copy of the ECO's or the grade's sources, must fail the test of its outcome |
 | `make eco1-except` | prints the frozen table's `except` list from the ECO's build |
 | `make grade` | the 1,200 MHz grade to GDS in `build/orxeq_1200/` (`grade-place` through placement) |
 | `make grade-source` | the copy of the sources with revision 1's and the grade's patches in `build/orxeq_1200/src/` |
@@ -332,7 +347,7 @@ of every tool (default 4).
 | `tests/cases/` | generated test inputs and expected results |
 | `tests/unit/` | unit testbenches |
 | `tests/directed/` | a directed test of the register port and streams, written from the interface specification |
-| `tests/faults/` | the planted faults that each own check must catch |
+| `tests/faults/` | the planted faults that each own check must catch, and in `revision1/` the faults that revision 1's tests must catch |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis and OpenROAD stage scripts |
 | `scripts/` | own checks, CI script, layout picture, twiddle table generator |
