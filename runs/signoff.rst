@@ -572,3 +572,9 @@ first two ran beside the end of release-6 and the grade's beside them, with
 at least 27 GB of memory free throughout. Each passed its lock (3 items for
 release 1.1 and the grade, 2 for the ECO), its record (19 of 19 figures) and
 its committed views (11 of 11), and the ECO its ``frozen`` table (7 of 7).
+
+CI (``.ci/run``) on a clean clone of commit 03dc3eb with an empty ``HOME``,
+alone on the machine, gave 26 passed and 0 failed in 20.4 minutes; the two new
+steps, the faults of revision 1 on the ECO's and the grade's sources, took 70
+and 68 s. A run on commit 2c391c4 beside release-6 gave the same in 19.4
+minutes.

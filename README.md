@@ -77,7 +77,9 @@ ended:
 Each passed its lock, its record (19 of 19 figures) and its committed views
 (11 of 11).
 
-Their records are in `runs/signoff.rst` (Release-6).
+Their records are in `runs/signoff.rst` (Release-6). CI (`.ci/run`, which
+calls `make ci`) on a clean clone of commit 03dc3eb with an empty `HOME` gave
+26 passed, 0 failed in 20.4 minutes, the faults of revision 1 included.
 
 ### What changed in release 1.3.1
 
