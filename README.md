@@ -11,7 +11,7 @@ cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 Release 1.3.1 signs off the speed grade `orxeq_1200` that release 1.3 added:
 revision 1 closed at 1,200 MHz (clk_fast 833.333 ps) in the same outline,
 keep-out, pins and power pins, for radio units whose converter clock runs at
-1,200 MHz. It changes the testbenches only, and every database and view is
+1,200 MHz. It changes and adds tests only, and every database and view is
 equal to the byte to release 1.3's. Release 1.2 is revision 1 of the block at
 1,125 MHz: a functional ECO, `orxeq_eco1`, on the routed database of release
 1.1. Writes that the register port ignored without a trace now set
