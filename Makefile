@@ -109,6 +109,13 @@ picture: $(PICTURE_ODB) scripts/layout_picture.tcl
 	  openroad -gui -no_splash -exit scripts/layout_picture.tcl
 	convert $(BUILD)/reports/layout.png -colors 32 doc/images/orxeq_layout.png
 
+# The spare-cell level's picture, with every added cell in red
+.PHONY: spare-picture
+spare-picture: $(SPARE_BUILD)/6_final.odb scripts/layout_picture.tcl
+	PICTURE_ODB=$(SPARE_BUILD)/6_final.odb PICTURE_PNG=$(SPARE_BUILD)/reports/layout.png PICTURE_MARK=spare \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/layout_picture.tcl
+	convert $(SPARE_BUILD)/reports/layout.png -colors 32 doc/images/orxeq_spare_layout.png
+
 # Tree and setup at SS, hold at FF, then setup again at SS, each with one corner loaded.
 # Hold repair with both corners loaded had not ended after 20 minutes.
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl flow/repair.tcl flow/slack.tcl $(SDC)
@@ -254,10 +261,11 @@ CLOCK_SPEF ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_SPEF),)
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 
 FOUR_STATE_BENCH ?= tests/four_state/four_state_tb.sv
+FOUR_STATE_MODELS ?=
 
 four-state:
 	RTL_FILES=$(RTL_FILES) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) FOUR_STATE_WORK=$(BUILD)/checks/four_state \
-	  bash scripts/four_state.sh
+	  FOUR_STATE_MODELS="$(FOUR_STATE_MODELS)" bash scripts/four_state.sh
 
 scan-shift:
 	SCAN_CHAINS=$(SCAN_CHAINS) SCAN_WORK=$(BUILD)/checks/scan bash scripts/scan_shift.sh $(SCAN_ODB)
@@ -289,10 +297,10 @@ $(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $
 	$(call stage,FLOW_CORNERS=slow STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)
 
 # SIGN-OFF
-# The whole run: every stage of release 1.1 to GDS and the ECO on its result, the 1,200 MHz
-# grade beside them from its own copy of the sources, the sign-off command on the three final
-# databases with their figures recorded in runs/signoff.csv (the command locks the file while
-# it writes), and the project's own checks on each.
+# The whole run: every stage of release 1.1 to GDS, the ECO on its result and the spare-cell
+# base on the ECO's, the 1,200 MHz grade beside them from its own copy of the sources, the
+# sign-off command on the four final databases with their figures recorded in runs/signoff.csv
+# (the command locks the file while it writes), and the project's own checks on each.
 .PHONY: signoff
 signoff:
 	@mkdir -p build; status=0; \
@@ -301,6 +309,8 @@ signoff:
 	signoff run signoff/orxeq.toml --record --out build/signoff_full > build/signoff_full.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
 	signoff run signoff/orxeq_eco1.toml --record --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
+	{ $(MAKE) --no-print-directory spare-views > build/spare_build.log 2>&1 && \
+	  signoff run signoff/orxeq_spare.toml --record --out build/signoff_spare > build/signoff_spare.log 2>&1; } & spare=$$!; \
 	wait $$grade || { status=1; tail -n 20 build/grade_build.log; }; \
 	signoff run signoff/orxeq_1200.toml --record --out build/signoff_1200 > build/signoff_1200.log 2>&1 & speed=$$!; \
 	wait $$release || status=1; \
@@ -312,6 +322,9 @@ signoff:
 	wait $$speed || status=1; \
 	tail -n 40 build/signoff_1200.log; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	wait $$spare || status=1; \
+	tail -n 40 build/signoff_spare.log; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
 	exit $$status
 include flow/views.mk
 
@@ -448,3 +461,107 @@ grade-faults: $(GRADE_SRC)/patched
 grade-checks: grade
 	$(GRADE_MAKE) checks SIGNOFF_SPEF=build/signoff_1200/parasitics/CORNER.spef \
 	  FOUR_STATE_BENCH=$(GRADE_SRC)/tests/four_state/four_state_tb.sv
+
+# SPARE-CELL BASE
+# Revision 1 with spare-cell clusters over the standard-cell area and the revision read from
+# tie cells of its own, built on release 1.2's final database. Its sources are revision 1's
+# with the level's patch, and the cluster instances are written from the cluster list.
+SPARE_NAME = orxeq_spare
+SPARE_BUILD = build/$(SPARE_NAME)
+SPARE_SRC = $(SPARE_BUILD)/src
+SPARE_CLUSTERS = spare/clusters.txt
+
+.PHONY: spare-source
+spare-source: $(SPARE_SRC)/patched
+$(SPARE_SRC)/patched: eco/$(ECO_NAME).patch spare/$(SPARE_NAME).patch $(SPARE_CLUSTERS) flow/spare_rtl.py $(ECO_COPIED)
+	rm -rf $(SPARE_SRC)
+	mkdir -p $(SPARE_SRC)
+	cp -r --parents rtl tb tests flow/rtl_files.txt design.json $(SPARE_SRC)
+	patch -p1 -d $(SPARE_SRC) < eco/$(ECO_NAME).patch
+	patch -p1 -d $(SPARE_SRC) < spare/$(SPARE_NAME).patch
+	python3 flow/spare_rtl.py $(SPARE_CLUSTERS) > $(SPARE_SRC)/rtl/orxeq_spare_cells.sv
+	sed 's#^rtl/#$(SPARE_SRC)/rtl/#' $(SPARE_SRC)/flow/rtl_files.txt > $(SPARE_BUILD)/rtl_files.txt
+	sed -i -e 's#"rtl/#"$(SPARE_SRC)/rtl/#' -e 's#"tb/#"$(SPARE_SRC)/tb/#' $(SPARE_SRC)/design.json
+	touch $@
+
+# The clusters are packed again on the start database from the committed list, and must come
+# out where the list's generation put them. make spare-grid writes the list anew.
+SPARE_THREADS ?= 8
+SPARE_ROUTED = spare_4_trim
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) RTL_FILES=$(SPARE_BUILD)/rtl_files.txt \
+	ROUTED=$(SPARE_ROUTED) THREADS=$(SPARE_THREADS)
+SPARE_FROZEN = ECO_FROZEN=$(BUILD)/spare_1_function_start_cells.txt ECO_NEW_PREFIX=spare_
+
+.PHONY: spare spare-grid spare-views spare-checks spare-commit-views
+spare-grid: $(ECO_BUILD)/6_final.odb
+	openroad -python -no_splash -exit flow/spare_grid.py grid $(ECO_BUILD)/6_final.odb $(SPARE_CLUSTERS)
+
+spare: eco1 $(SPARE_SRC)/patched
+	$(SPARE_MAKE) synth
+	$(SPARE_MAKE) $(SPARE_BUILD)/6_final.gds
+
+spare-views: spare
+	$(SPARE_MAKE) views
+
+spare-commit-views: spare
+	$(SPARE_MAKE) commit-views COMMIT_DIR=views/$(SPARE_NAME)
+
+$(BUILD)/spare_cells.tcl: $(ECO_BUILD)/6_final.odb $(SPARE_CLUSTERS) flow/spare_grid.py
+	@mkdir -p $(BUILD)/reports
+	openroad -python -no_splash -exit flow/spare_grid.py place $(ECO_BUILD)/6_final.odb $(SPARE_CLUSTERS) $@
+
+$(BUILD)/spare_patch.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/spare_cells.tcl flow/spare_patch.py flow/eco_patch.py
+	python3 flow/spare_patch.py $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/spare_cells.tcl $@ \
+	  $(BUILD)/reports/spare_patch.txt $(ECO_LIBERTY)
+
+$(BUILD)/spare_1_function.odb: $(ECO_BUILD)/6_final.odb $(BUILD)/spare_patch.tcl $(BUILD)/spare_cells.tcl flow/eco_function.tcl
+	$(call stage,ECO_START=$(ECO_BUILD)/6_final.odb ECO_PATCH=$(BUILD)/spare_patch.tcl \
+	  ECO_SPARES=$(BUILD)/spare_cells.tcl ECO_OUT=spare_1_function $(OPENROAD) flow/eco_function.tcl,spare_1_function)
+
+# First round: repair of the new and rewired nets only, timed on release 1.2's parasitics
+$(BUILD)/spare_2_setup.odb: $(BUILD)/spare_1_function.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=slow ECO_PHASE=setup ECO_IN=spare_1_function ECO_OUT=spare_2_setup $(SPARE_FROZEN) \
+	  ECO_SPEF=$(ECO_BUILD)/6_final.spef $(OPENROAD) flow/eco.tcl,spare_2_setup)
+$(BUILD)/spare_2_hold.odb: $(BUILD)/spare_2_setup.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=fast ECO_PHASE=hold ECO_IN=spare_2_setup ECO_OUT=spare_2_hold $(SPARE_FROZEN) \
+	  ECO_SPEF=$(ECO_BUILD)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,spare_2_hold)
+$(BUILD)/spare_2_shift.odb: $(BUILD)/spare_2_hold.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=spare_2_hold ECO_OUT=spare_2_shift $(SPARE_FROZEN) \
+	  ECO_SPEF=$(ECO_BUILD)/6_final.spef SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(OPENROAD) flow/eco.tcl,spare_2_shift)
+$(BUILD)/spare_3_route.odb: $(BUILD)/spare_2_shift.odb flow/eco.tcl
+	$(call eco_route,spare_2_shift,spare_3_route)
+
+# Trim round: hold at FF in both modes on the routed and extracted result. The start cells
+# stay untouched, and only the nets into endpoints below the margin are opened.
+$(BUILD)/spare_3_route.spef: $(BUILD)/spare_3_route.odb flow/extract.tcl
+	$(call stage,FLOW_CORNERS=slow EXTRACT_STAGE=spare_3_route $(OPENROAD) flow/extract.tcl,spare_3_route_spef)
+$(BUILD)/spare_4_trim_hold.odb: $(BUILD)/spare_3_route.odb $(BUILD)/spare_3_route.spef $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=fast ECO_PHASE=hold ECO_IN=spare_3_route ECO_OUT=spare_4_trim_hold $(SPARE_FROZEN) \
+	  ECO_OPEN_NETS=none ECO_OPEN_HOLD=$(TRIM_HOLD_MARGIN) ECO_SPEF=$(BUILD)/spare_3_route.spef \
+	  ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,spare_4_trim_hold)
+$(BUILD)/spare_4_trim_shift.odb: $(BUILD)/spare_4_trim_hold.odb $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=spare_4_trim_hold ECO_OUT=spare_4_trim_shift \
+	  $(SPARE_FROZEN) ECO_OPEN_HOLD=$(TRIM_HOLD_MARGIN) ECO_SPEF=$(BUILD)/spare_3_route.spef SDC_FILE=constraints/shift.sdc \
+	  ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,spare_4_trim_shift)
+$(BUILD)/spare_4_trim.odb: $(BUILD)/spare_4_trim_shift.odb flow/eco.tcl
+	$(call eco_route,spare_4_trim_shift,spare_4_trim)
+
+# The level keeps release 1.1's scan chains, and its own simulations need the models of the
+# spare and tie cells
+spare-checks: spare
+	@failed=""; \
+	$(SPARE_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt \
+	  SIGNOFF_SPEF=build/signoff_spare/parasitics/CORNER.spef FOUR_STATE_BENCH=$(SPARE_SRC)/tests/four_state/four_state_tb.sv \
+	  FOUR_STATE_MODELS="$$(ls $(SPARE_SRC)/tests/unit/models/*.v)" || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory spare-check || failed="$$failed spare-check"; \
+	if [ -n "$$failed" ]; then echo "spare checks failed:$$failed"; exit 1; fi; \
+	echo "spare checks passed"
+
+# The except list of the level's frozen table: the added cells' prefix, and the revision cones
+# of release 1.2 that the patch removed. This prints it from the build, for
+# signoff/orxeq_spare.toml.
+.PHONY: spare-except
+spare-except:
+	@awk 'BEGIN { printf "except = [\"spare*\"" } { printf ", \"%s\"", $$1 } END { print "]" }' \
+	  $(SPARE_BUILD)/spare_1_function_removed.txt | fold -s -w 96 | sed "s/ *$$//"

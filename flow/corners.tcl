@@ -36,10 +36,14 @@ proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set text [sta::redirect_string_end]
+  # Spare flip-flops have their clock pin tied low until a fix connects them
+  set spare_clocks [regexp -all -line {^\s+spare\.\S+/CLK\s*$} $text]
   set left {}
   foreach line [split $text \n] {
     if {[regexp {^\s+(scan_out\[\d+\]|\S+/SI)\s*$} $line]} continue
     if {[regexp {unconstrained endpoints\.?$} $line]} continue
+    if {[regexp {^\s+spare\.\S+/CLK\s*$} $line]} continue
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks} continue
     if {[string trim $line] ne ""} { lappend left $line }
   }
   if {[llength $left]} {

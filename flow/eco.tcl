@@ -164,10 +164,13 @@ if {[info exists ::env(ECO_FROZEN)] && $::env(ECO_FROZEN) ne ""} {
   set start_cells [dict create]
   foreach name [split [string trim [read $list]] \n] { dict set start_cells $name 1 }
   close $list
+  # ECO_OPEN_NETS=none starts a round with every net closed, where no earlier phase left a list
   set open_nets [dict create]
-  set list [open $out/$in.nets]
-  foreach name [split [string trim [read $list]] \n] { dict set open_nets $name 1 }
-  close $list
+  if {![info exists ::env(ECO_OPEN_NETS)] || $::env(ECO_OPEN_NETS) ne "none"} {
+    set list [open $out/$in.nets]
+    foreach name [split [string trim [read $list]] \n] { dict set open_nets $name 1 }
+    close $list
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
       $inst setDoNotTouch 1
@@ -184,6 +187,40 @@ if {[info exists ::env(ECO_FROZEN)] && $::env(ECO_FROZEN) ne ""} {
 }
 proc release_marks {} {
   foreach object $::frozen_marks { $object setDoNotTouch 0 }
+}
+
+# With ECO_OPEN_HOLD, the nets into endpoints whose hold slack is below that margin (ps) are
+# opened for the repair, since detailed routing of a round can take hold margin from nets
+# that the round never changed
+proc open_hold_nets {} {
+  if {![info exists ::env(ECO_OPEN_HOLD)] || ![llength $::frozen_marks]} return
+  set opened 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$::env(ECO_OPEN_HOLD) * 1e-12}]] {
+    set pin [sta::sta_to_db_pin [$path pin]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr opened
+    }
+  }
+  puts "eco: $opened nets into endpoints within $::env(ECO_OPEN_HOLD) ps of a hold miss are opened"
+}
+
+# With ECO_NEW_PREFIX, cells that the repair adds take that prefix, like every other added cell
+proc prefix_new_cells {} {
+  if {![info exists ::env(ECO_NEW_PREFIX)] || ![info exists ::start_cells]} return
+  set prefix $::env(ECO_NEW_PREFIX)
+  set renamed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name] || [string match ${prefix}* $name]} continue
+    if {[regexp {^(FILLER|DECAP|TAP)} [[$inst getMaster] getName]]} continue
+    $inst rename ${prefix}$name
+    incr renamed
+  }
+  puts "eco: $renamed new cells take the prefix $prefix"
 }
 
 # Nets touched by the earlier phases
@@ -205,6 +242,7 @@ proc write_touched {names} {
 if {$phase in {setup hold}} {
   read_constraints
   load_parasitics $spef
+  if {$phase eq "hold"} { open_hold_nets }
   slack_table $reports/${result}_before_$tag.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${result}_electrical_before.txt
   set signatures [net_signatures]
@@ -249,6 +287,7 @@ if {$phase in {setup hold}} {
   global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
   write_touched $touched
   release_marks
+  prefix_new_cells
   write_db $out/$result.odb
   exit
 }
@@ -281,6 +320,7 @@ foreach iterm [$mux getITerms] {
 }
 
 load_parasitics $spef
+open_hold_nets
 slack_table $reports/${result}_shift_before_$tag.txt
 
 # SHIFT REPAIR
@@ -310,4 +350,5 @@ global_connect
 require_legal_placement ${result}
 
 release_marks
+prefix_new_cells
 write_db $out/$result.odb

@@ -9,6 +9,7 @@ set result $::env(ECO_OUT)
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 source $::env(ECO_PATCH)
+if {![info exists eco_prefix]} { set eco_prefix eco1_ }
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
@@ -85,7 +86,7 @@ proc boundary_net {reference} {
     }
     const {
       set cell [expr {[lindex $reference 1] ? $::tie_high : $::tie_low}]
-      set name eco1_tie_[lindex $reference 1]
+      set name ${::eco_prefix}tie_[lindex $reference 1]
       set net [$block findNet $name]
       if {$net ne "NULL"} { return $net }
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cell 0]] $name]
@@ -112,14 +113,14 @@ foreach cell $eco_cells {
   }
 }
 proc buffered_net {reference} {
-  global block boundary_buffers buffer_master new_cells new_loads
+  global block boundary_buffers buffer_master new_cells new_loads eco_prefix
   set net [boundary_net $reference]
   if {[lindex $reference 0] in {new const} || [dict get $new_loads $reference] < 2} { return $net }
   set name [$net getName]
   if {![dict exists $boundary_buffers $name]} {
     set index [dict size $boundary_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master eco1_buffer_$index]
-    set output [odb::dbNet_create $block eco1_buffer_net_$index]
+    set buffer [odb::dbInst_create $block $buffer_master ${eco_prefix}buffer_$index]
+    set output [odb::dbNet_create $block ${eco_prefix}buffer_net_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     set driver ""
@@ -138,8 +139,16 @@ proc buffered_net {reference} {
   return [lindex [dict get $boundary_buffers $name] 0]
 }
 
+# SPARE CLUSTERS
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+  source $::env(FLOW_DIR)/spare_place.tcl
+  puts "eco function: [place_spare_cells $::env(ECO_SPARES)] spare cells placed"
+}
+
+set near_cells [dict create]
 foreach cell $eco_cells {
-  lassign $cell name master_name connections
+  lassign $cell name master_name connections near
+  if {$near ne ""} { dict set near_cells $name $near }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "no master $master_name" }
   set inst [odb::dbInst_create $block $master $name]
@@ -166,11 +175,14 @@ foreach endpoint $eco_endpoints {
 # A logic cell whose outputs drive nothing is removed, and then the cells behind it
 set removed_list [open $out/${result}_removed.txt w]
 set removed 0
-set work $old_nets
+# Nets go by name, since cones that share logic list a net more than once and a destroyed
+# net's handle is stale
+set work {}
+foreach net $old_nets { lappend work [$net getName] }
 while {[llength $work]} {
-  set net [lindex $work 0]
+  set net [$block findNet [lindex $work 0]]
   set work [lrange $work 1 end]
-  if {[load_count $net]} continue
+  if {$net eq "NULL" || [load_count $net]} continue
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -183,7 +195,7 @@ while {[llength $work]} {
   if {[$master getType] ne "CORE" || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
   set inputs {}
   foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [[$iterm getNet] getName] }
   }
   puts $removed_list "[$driver getName] [$master getName]"
   odb::dbInst_destroy $driver
@@ -201,7 +213,7 @@ puts "eco function: [llength $new_cells] cells added, $removed cells removed"
 set places [dict create]
 set fixed [dict create]
 foreach inst $new_cells {
-  if {[string match eco1_buffer_* [$inst getName]]} {
+  if {[string match ${eco_prefix}buffer_* [$inst getName]]} {
     set net_name [[[$inst findITerm A] getNet] getName]
     dict set places [$inst getName] [lindex [dict get $boundary_buffers $net_name] 1]
     dict set fixed [$inst getName] 1
@@ -221,7 +233,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
         if {$peer eq [$inst getName]} continue
         if {[dict exists $places $peer]} {
           lassign [dict get $places $peer] px py
-        } elseif {![string match eco1_* $peer]} {
+        } elseif {![string match ${eco_prefix}* $peer]} {
           lassign [[$other getInst] getLocation] px py
         } else continue
         incr x $px
@@ -232,6 +244,11 @@ for {set pass 0} {$pass < 30} {incr pass} {
     if {$count} { dict set places [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]] }
   }
 }
+# A cell on no net, a revision bit's unread tie, goes beside the cell that it serves
+dict for {name near} $near_cells {
+  if {![dict exists $places $near]} { error "no place for $near" }
+  dict set places $name [dict get $places $near]
+}
 foreach inst $new_cells {
   if {![dict exists $places [$inst getName]]} { error "no place for [$inst getName]" }
   $inst setLocation {*}[dict get $places [$inst getName]]
@@ -239,7 +256,7 @@ foreach inst $new_cells {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match eco1_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match ${eco_prefix}* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -281,7 +298,7 @@ close $list
 # The ECO sessions repair only what this one added or rewired
 set list [open $out/${result}_start_cells.txt w]
 foreach inst [$block getInsts] {
-  if {![string match eco1_* [$inst getName]]} { puts $list [$inst getName] }
+  if {![string match ${eco_prefix}* [$inst getName]]} { puts $list [$inst getName] }
 }
 close $list
 

@@ -21,6 +21,12 @@ mapfile -t rtl < <(grep -v '^\s*#' "$rtl_files" | grep -v '^\s*$')
 [ "${#rtl[@]}" -gt 0 ] || fail "$rtl_files lists no file"
 models=(tb/models/*.v tests/unit/models/AO22x2_ASAP7_75t_L.v tests/unit/models/ICGx2_ASAP7_75t_L.v
   tests/unit/models/INVx2_ASAP7_75t_L.v)
+# EXTRA MODELS
+# A level can add cell models of its own (its spare cells, for example). A file whose name
+# is already in the list is skipped, because Icarus rejects a module defined twice.
+for file in ${FOUR_STATE_MODELS:-}; do
+  [[ " ${models[*]##*/} " == *" ${file##*/} "* ]] || models+=("$file")
+done
 for file in "${rtl[@]}" "${models[@]}" "$bench"; do
   [ -f "$file" ] || fail "missing $file"
 done

@@ -32,8 +32,20 @@ while {[llength $frontier]} {
   }
   set frontier $next
 }
-dict for {name unit} $unit_of {
-  gui::highlight_inst $name [lsearch $units $unit]
+# With PICTURE_MARK, the cells whose names start with it are drawn red in place of the units
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  set marked 0
+  foreach inst [$block getInsts] {
+    if {[string match $::env(PICTURE_MARK)* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 4
+      incr marked
+    }
+  }
+  puts "$marked cells marked"
+} else {
+  dict for {name unit} $unit_of {
+    gui::highlight_inst $name [lsearch $units $unit]
+  }
 }
 
 # MACROS AND KEEP-OUT
@@ -77,6 +89,8 @@ save_image -area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die y
 
 # LEGEND
 # Highlight groups 0 to 5 are drawn green, yellow, cyan, magenta, red and blue
-foreach unit $units {
-  puts "$unit: highlight group [lsearch $units $unit]"
+if {![info exists ::env(PICTURE_MARK)] || $::env(PICTURE_MARK) eq ""} {
+  foreach unit $units {
+    puts "$unit: highlight group [lsearch $units $unit]"
+  }
 }
