@@ -307,10 +307,13 @@ signoff:
 	$(MAKE) --no-print-directory grade-views > build/grade_build.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory $(BUILD)/6_final.gds views || status=1; \
 	signoff run signoff/orxeq.toml --record --out build/signoff_full > build/signoff_full.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco1 || status=1; \
+	{ $(MAKE) --no-print-directory spare-layout > build/spare_build.log 2>&1 && \
+	  $(SPARE_MAKE) views >> build/spare_build.log 2>&1 && \
+	  $(MAKE) --no-print-directory spare-map >> build/spare_build.log 2>&1 && \
+	  signoff run signoff/orxeq_spare.toml --record --out build/signoff_spare > build/signoff_spare.log 2>&1; } & spare=$$!; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
 	signoff run signoff/orxeq_eco1.toml --record --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
-	{ $(MAKE) --no-print-directory spare-views > build/spare_build.log 2>&1 && \
-	  signoff run signoff/orxeq_spare.toml --record --out build/signoff_spare > build/signoff_spare.log 2>&1; } & spare=$$!; \
 	wait $$grade || { status=1; tail -n 20 build/grade_build.log; }; \
 	signoff run signoff/orxeq_1200.toml --record --out build/signoff_1200 > build/signoff_1200.log 2>&1 & speed=$$!; \
 	wait $$release || status=1; \
@@ -496,15 +499,22 @@ SPARE_FROZEN = ECO_FROZEN=$(BUILD)/spare_1_function_start_cells.txt ECO_NEW_PREF
 spare-grid: $(ECO_BUILD)/6_final.odb
 	openroad -python -no_splash -exit flow/spare_grid.py grid $(ECO_BUILD)/6_final.odb $(SPARE_CLUSTERS)
 
-spare: eco1 $(SPARE_SRC)/patched
+spare: eco1
+	$(MAKE) --no-print-directory spare-layout
+
+# The level's own stages, once release 1.2 is built
+.PHONY: spare-layout
+spare-layout: $(SPARE_SRC)/patched
 	$(SPARE_MAKE) synth
 	$(SPARE_MAKE) $(SPARE_BUILD)/6_final.gds
 
 spare-views: spare
 	$(SPARE_MAKE) views
+	$(MAKE) --no-print-directory spare-map
 
-spare-commit-views: spare
+spare-commit-views: spare-views
 	$(SPARE_MAKE) commit-views COMMIT_DIR=views/$(SPARE_NAME)
+	cp $(SPARE_BUILD)/views/spare_map.txt views/$(SPARE_NAME)/spare_map.txt
 
 $(BUILD)/spare_cells.tcl: $(ECO_BUILD)/6_final.odb $(SPARE_CLUSTERS) flow/spare_grid.py
 	@mkdir -p $(BUILD)/reports
@@ -532,13 +542,21 @@ $(BUILD)/spare_2_shift.odb: $(BUILD)/spare_2_hold.odb $(ECO_INPUTS)
 $(BUILD)/spare_3_route.odb: $(BUILD)/spare_2_shift.odb flow/eco.tcl
 	$(call eco_route,spare_2_shift,spare_3_route)
 
-# Trim round: hold at FF in both modes on the routed and extracted result. The start cells
-# stay untouched, and only the nets into endpoints below the margin are opened.
+# Trim round on the routed and extracted result. The first round times the new nets by
+# their pins alone, and the new revision cones span 80 um of the register port, so setup at
+# SS is repaired again on their routed wires (run spare-1 missed by 207.6 ps without this).
+# Hold at FF follows in both modes. The start cells stay untouched; the nets that new cells
+# drive are open to the setup repair, and the nets into endpoints below the hold margin to
+# the hold repair.
 $(BUILD)/spare_3_route.spef: $(BUILD)/spare_3_route.odb flow/extract.tcl
 	$(call stage,FLOW_CORNERS=slow EXTRACT_STAGE=spare_3_route $(OPENROAD) flow/extract.tcl,spare_3_route_spef)
-$(BUILD)/spare_4_trim_hold.odb: $(BUILD)/spare_3_route.odb $(BUILD)/spare_3_route.spef $(ECO_INPUTS)
-	$(call stage,FLOW_CORNERS=fast ECO_PHASE=hold ECO_IN=spare_3_route ECO_OUT=spare_4_trim_hold $(SPARE_FROZEN) \
-	  ECO_OPEN_NETS=none ECO_OPEN_HOLD=$(TRIM_HOLD_MARGIN) ECO_SPEF=$(BUILD)/spare_3_route.spef \
+$(BUILD)/spare_4_trim_setup.odb: $(BUILD)/spare_3_route.odb $(BUILD)/spare_3_route.spef $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=slow ECO_PHASE=setup ECO_IN=spare_3_route ECO_OUT=spare_4_trim_setup $(SPARE_FROZEN) \
+	  ECO_OPEN_NETS=none ECO_OPEN_NEW=1 ECO_SPEF=$(BUILD)/spare_3_route.spef \
+	  $(OPENROAD) flow/eco.tcl,spare_4_trim_setup)
+$(BUILD)/spare_4_trim_hold.odb: $(BUILD)/spare_4_trim_setup.odb $(BUILD)/spare_3_route.spef $(ECO_INPUTS)
+	$(call stage,FLOW_CORNERS=fast ECO_PHASE=hold ECO_IN=spare_4_trim_setup ECO_OUT=spare_4_trim_hold $(SPARE_FROZEN) \
+	  ECO_OPEN_HOLD=$(TRIM_HOLD_MARGIN) ECO_SPEF=$(BUILD)/spare_3_route.spef \
 	  ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,spare_4_trim_hold)
 $(BUILD)/spare_4_trim_shift.odb: $(BUILD)/spare_4_trim_hold.odb $(ECO_INPUTS)
 	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=spare_4_trim_hold ECO_OUT=spare_4_trim_shift \
@@ -565,3 +583,42 @@ spare-checks: spare
 spare-except:
 	@awk 'BEGIN { printf "except = [\"spare*\"" } { printf ", \"%s\"", $$1 } END { print "]" }' \
 	  $(SPARE_BUILD)/spare_1_function_removed.txt | fold -s -w 96 | sed "s/ *$$//"
+
+# SPARE CHECK AND MAP
+# The level keeps release 1.1's scan chains, so the check reads that chain list
+SPARE_CHAINS = $(START_BUILD)/reports/scan_chains.txt
+SPARE_CHECK = openroad -python -threads 1 -no_splash -exit scripts/check_spare.py
+.PHONY: spare-check spare-map spare-check-faults
+spare-check:
+	CHECK_ODB=$(SPARE_BUILD)/6_final.odb CHECK_CLUSTERS=$(SPARE_CLUSTERS) CHAIN_LIST=$(SPARE_CHAINS) $(SPARE_CHECK)
+
+spare-map: $(SPARE_BUILD)/views/spare_map.txt
+$(SPARE_BUILD)/views/spare_map.txt: $(SPARE_BUILD)/6_final.odb $(SPARE_CLUSTERS) scripts/spare_map.tcl
+	@mkdir -p $(@D)
+	MAP_ODB=$(SPARE_BUILD)/6_final.odb MAP_FILE=$@ MAP_CLUSTERS=$(SPARE_CLUSTERS) \
+	  openroad -threads 1 -no_splash -exit scripts/spare_map.tcl
+
+# The grid, the packing, the spare check and the check's two faults on release 1.1's
+# scan-stitched placement, which CI builds in a minute. The grid is generated for that
+# database, since its room differs from release 1.2's. It has no revision cells, so the
+# revision items are left to the level's own database and its sign-off faults.
+SPARE_CI = build/spare_ci
+SPARE_CI_CHECK = CHECK_CLUSTERS=$(SPARE_CI)/clusters.txt CHECK_REVISION=0 CHAIN_LIST=$(SPARE_CHAINS) $(SPARE_CHECK)
+spare-check-faults: $(START_BUILD)/5_1_scan.odb
+	@mkdir -p $(SPARE_CI)
+	openroad -python -no_splash -exit flow/spare_grid.py grid $(START_BUILD)/5_1_scan.odb $(SPARE_CI)/clusters.txt
+	openroad -python -no_splash -exit flow/spare_grid.py place $(START_BUILD)/5_1_scan.odb $(SPARE_CI)/clusters.txt \
+	  $(SPARE_CI)/spare_cells.tcl
+	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(SPARE_CI) SPARE_IN=$(START_BUILD)/5_1_scan.odb \
+	  SPARE_CELLS=$(SPARE_CI)/spare_cells.tcl SPARE_OUT=$(SPARE_CI)/placed.odb \
+	  openroad -threads 1 -no_splash -exit tests/spare/ci_database.tcl
+	CHECK_ODB=$(SPARE_CI)/placed.odb $(SPARE_CI_CHECK)
+	@for fault in spare_cluster_removed spare_output_loaded; do \
+	  cp $(SPARE_CI)/placed.odb $(SPARE_CI)/$$fault.odb; \
+	  FAULT_ODB=$(SPARE_CI)/$$fault.odb openroad -threads 1 -no_splash -exit tests/faults/$$fault.tcl \
+	    > $(SPARE_CI)/$$fault.log 2>&1 || { cat $(SPARE_CI)/$$fault.log; exit 1; }; \
+	  if CHECK_ODB=$(SPARE_CI)/$$fault.odb $(SPARE_CI_CHECK) > $(SPARE_CI)/$$fault.check.log 2>&1; then \
+	    echo "FAIL spare-check-faults: the spare check passed with $$fault"; exit 1; fi; \
+	  grep -m 3 "^FAIL spare check" $(SPARE_CI)/$$fault.check.log || { \
+	    echo "FAIL spare-check-faults: no failing line with $$fault"; tail -n 5 $(SPARE_CI)/$$fault.check.log; exit 1; }; \
+	done; echo "spare check faults caught"

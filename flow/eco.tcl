@@ -164,10 +164,12 @@ if {[info exists ::env(ECO_FROZEN)] && $::env(ECO_FROZEN) ne ""} {
   set start_cells [dict create]
   foreach name [split [string trim [read $list]] \n] { dict set start_cells $name 1 }
   close $list
-  # ECO_OPEN_NETS=none starts a round with every net closed, where no earlier phase left a list
+  # ECO_OPEN_NETS names another list of open nets, or none, for a round whose start left no list
   set open_nets [dict create]
-  if {![info exists ::env(ECO_OPEN_NETS)] || $::env(ECO_OPEN_NETS) ne "none"} {
-    set list [open $out/$in.nets]
+  set open_list $out/$in.nets
+  if {[info exists ::env(ECO_OPEN_NETS)]} { set open_list $::env(ECO_OPEN_NETS) }
+  if {$open_list ne "none"} {
+    set list [open $open_list]
     foreach name [split [string trim [read $list]] \n] { dict set open_nets $name 1 }
     close $list
   }
@@ -175,6 +177,16 @@ if {[info exists ::env(ECO_FROZEN)] && $::env(ECO_FROZEN) ne ""} {
     if {[dict exists $start_cells [$inst getName]]} {
       $inst setDoNotTouch 1
       lappend frozen_marks $inst
+    }
+  }
+  # ECO_OPEN_NEW opens every net that a new cell drives
+  if {[info exists ::env(ECO_OPEN_NEW)]} {
+    foreach net [$block getNets] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![dict exists $start_cells [[$iterm getInst] getName]]} {
+          dict set open_nets [$net getName] 1
+        }
+      }
     }
   }
   foreach net [$block getNets] {

@@ -68,6 +68,18 @@ step grade_directed bash build/orxeq_1200/src/tests/directed/run.sh
 step grade_faults make grade-faults
 step grade_sources signoff_step signoff/orxeq_1200.toml --only design,bench --out build/signoff_ci_1200
 
+# SIGN-OFF OF THE SPARE LEVEL'S SOURCES
+# Revision 1 with the spare clusters and revision cells in its RTL; the spare check and its
+# two faults run on release 1.1's placed database with the clusters added
+step spare_source make spare-source
+step spare_unit_regs bash build/orxeq_spare/src/tests/unit/regs/run.sh
+step spare_directed bash build/orxeq_spare/src/tests/directed/run.sh
+step spare_four_state make four-state BUILD=build/orxeq_spare RTL_FILES=build/orxeq_spare/rtl_files.txt \
+  FOUR_STATE_BENCH=build/orxeq_spare/src/tests/four_state/four_state_tb.sv \
+  FOUR_STATE_MODELS="$(echo build/orxeq_spare/src/tests/unit/models/*.v)"
+step spare_sources signoff_step signoff/orxeq_spare.toml --only lock,design,bench --out build/signoff_ci_spare
+step spare_check_faults make spare-check-faults
+
 if wait $grade_pid; then
   passed=$((passed + 1))
   echo "PASS  grade flow through placement, signoff --early"
