@@ -524,9 +524,10 @@ $(BUILD)/spare_patch.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/spa
 	python3 flow/spare_patch.py $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/spare_cells.tcl $@ \
 	  $(BUILD)/reports/spare_patch.txt $(ECO_LIBERTY)
 
-$(BUILD)/spare_1_function.odb: $(ECO_BUILD)/6_final.odb $(BUILD)/spare_patch.tcl $(BUILD)/spare_cells.tcl flow/eco_function.tcl
+$(BUILD)/spare_1_function.odb: $(ECO_BUILD)/6_final.odb $(BUILD)/spare_patch.tcl $(BUILD)/spare_cells.tcl flow/eco_function.tcl \
+  flow/spare_place.tcl
 	$(call stage,ECO_START=$(ECO_BUILD)/6_final.odb ECO_PATCH=$(BUILD)/spare_patch.tcl \
-	  ECO_SPARES=$(BUILD)/spare_cells.tcl ECO_OUT=spare_1_function $(OPENROAD) flow/eco_function.tcl,spare_1_function)
+	  ECO_SPARES=$(BUILD)/spare_cells.tcl ECO_BUFFER_ALL=1 ECO_OUT=spare_1_function $(OPENROAD) flow/eco_function.tcl,spare_1_function)
 
 # First round: repair of the new and rewired nets only, timed on release 1.2's parasitics
 $(BUILD)/spare_2_setup.odb: $(BUILD)/spare_1_function.odb $(ECO_INPUTS)

@@ -200,3 +200,83 @@ and in the grade's limits.
      - The longest ``set_max_delay`` is locked at 0.833333 ns, and the
        constraints take it from the period.
      - Sign-off ``sdc`` of ``orxeq_1200``.
+
+Spare-cell base
+---------------
+
+The plan's section on the spare-cell base was reviewed against the
+requirements, release 1.2's ECO scripts, configuration and records, and the
+sign-off checks ``frozen``, ``equiv`` and ``rtl``, for ordinary operation, mode
+changes, a later metal-only ECO and the budgets. SP1 to SP6 were each shown
+with a failing case and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - Release 1.2's cone transfer stops on the spare flip-flops as new
+       registers, the spare gates feed no endpoint, and the tie-fed revision
+       cones prove equal to the folded ones, so nothing is replaced while
+       ``equiv`` and ``rtl`` still pass. The revision is four cones, and the
+       ECO scripts name new cells ``eco1_*`` and lock only the others.
+     - serious
+     - Clusters placed by a script of their own from the cluster list. The
+       four cones that read a revision cell are replaced by structure behind
+       boundary buffers. Every added cell has the prefix ``spare``, and every
+       start cell stays locked.
+     - The patch report (the four ``hold_rdata[7:4]`` endpoints and the
+       revision gates) and the function stage's log; the spare check's
+       revision items (each gate with a tie of each polarity within 5 µm); the
+       fault ``revision_bit_moved``, which fails sign-off's gate-level run of
+       the bench's ``CONFIG`` check.
+   * - SP2
+     - ``frozen`` keeps ``clock_tree``, which lists every cell with a clock
+       pin, so each spare flip-flop fails it as added.
+     - serious
+     - ``spare*`` under ``except``, with the reason.
+     - Sign-off ``frozen`` of ``orxeq_spare``: 150 changes allowed on
+       ``clock_tree`` (the spare flip-flops) and 134 on ``placement`` (the
+       removed cones).
+   * - SP3
+     - The four-state run, the directed test and the register unit test
+       compile with three kit-cell models and stop on the spare and tie cells.
+     - serious
+     - Models of every spare master and tie cell, written from their Liberty
+       functions, added to those lists in the level's patch.
+     - The three runs on the level's sources in CI (``spare_four_state``,
+       ``spare_directed``, ``spare_unit_regs``).
+   * - SP4
+     - The 3 ps budget had no basis: the ECO sessions repair before detailed
+       routing only, and the router moves untouched nets, clock nets among
+       them.
+     - serious
+     - Setup at SS and hold at FF in both modes repaired again on the routed,
+       extracted database. Each worst slack is recorded against release
+       1.2's.
+     - Sign-off ``slack`` of ``orxeq_spare``, and the before-and-after table
+       of the level's run record.
+   * - SP5
+     - A spare flip-flop with its scan enable tied low loads data in shift, has
+       only an inverted output, and its nearest clock leaf is often gated.
+     - serious
+     - A fix connects ``SE`` to ``scan_en``, ``SI`` into a chain with the
+       list and parity updated, and ``CLK`` to an ungated leaf, which the spare
+       map names per cluster and clock.
+     - The spare flip-flop rehearsal of the run record: the scan shift run
+       passes with the new chain list and fails with ``SE`` left tied.
+   * - SP6
+     - The plan's area used ``xp`` sizes, and a grid that ignores the macros
+       leaves the capture channel 28 to 38 µm from any cluster. The kit has no
+       multiplexer cell.
+     - minor
+     - x1 sizes, 22 cells and 2.55 µm² per cluster; a grid aligned to the
+       west band and the channels, with nodes added; AO22 and an inverter as
+       the multiplexer; a script that measures the site distances.
+     - The spare check on the final database, and its fault
+       ``spare_cluster_removed``.

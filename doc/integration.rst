@@ -510,3 +510,88 @@ copy of the sources with revision 1's patch and the grade's two patches applied,
 ``make grade-views`` writes its views there as for release 1.1, and the
 abstract and the ten timing models are committed in ``views/orxeq_1200/``. The
 chip reads those with the netlist, SPEF and GDS of the grade's build.
+
+Spare cells and metal-only ECOs (release 1.4)
+---------------------------------------------
+
+The level ``orxeq_spare`` is revision 1 at 1,125 MHz, as in release 1.2, with
+75 clusters of unused cells spread over the standard-cell area and the revision
+number read from tie cells of its own. It is built on release 1.2's final
+database, and every release 1.2 cell keeps its place, size and connections
+apart from the four cones that read the revision. Ports, pins, pin order,
+outline, keep-out, power grid, clock tree and scan chains are release 1.2's,
+and the abstract ``views/orxeq_spare/orxeq.lef`` is equal to release 1.2's to
+the byte. A later fix of a few gates and a register or two can then be made in
+metal and via layers only.
+
+Each cluster holds 22 cells, 2.55 µm² in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Inputs tied to
+   * - ``INVx1_ASAP7_75t_R`` (``u_inv_a``, ``u_inv_b``)
+     - 2
+     - ``tie_lo``
+   * - ``BUFx2_ASAP7_75t_R`` (``u_buf``)
+     - 1
+     - ``tie_lo``
+   * - ``INVx3_ASAP7_75t_R`` (``u_inv_strong``), for a longer wire
+     - 1
+     - ``tie_lo``
+   * - ``HB4xp67_ASAP7_75t_R`` (``u_hold``), the hold buffer of the repair
+     - 1
+     - ``tie_lo``
+   * - ``NAND2x1`` and ``NOR2x1`` (``u_nand_a``, ``u_nand_b``, ``u_nor_a``, ``u_nor_b``)
+     - 4
+     - NAND2 ``tie_hi``, NOR2 ``tie_lo``
+   * - ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+       ``XOR2x2``, ``XNOR2x2`` (all ``_R``)
+     - 7
+     - AND2, AOI21 and AOI22 ``tie_hi``, the others ``tie_lo``
+   * - ``AO22x1_ASAP7_75t_R`` with ``INVx1_ASAP7_75t_R`` (``u_mux``,
+       ``u_mux_inv``), a 2:1 multiplexer with the inverter on the select
+     - 2
+     - AO22 ``tie_hi``, inverter ``tie_lo``
+   * - ``SDFHx1_ASAP7_75t_L`` (``u_flop_a``, ``u_flop_b``), the scan flip-flop of
+       the design's registers
+     - 2
+     - ``CLK``, ``D``, ``SE`` and ``SI`` on ``tie_lo``
+   * - ``TIEHIx1_ASAP7_75t_L`` and ``TIELOx1_ASAP7_75t_L`` (``u_tie_hi``,
+       ``u_tie_lo``)
+     - 2
+     - nets ``tie_hi`` and ``tie_lo`` of the cluster
+
+Cells are named ``spare.<cluster>.<cell>`` (``spare.c17.u_nand_a``), and the
+revision cells and the cones that read them ``spare_*``. No spare output is
+connected, and the spare flip-flops are in no scan chain and on no clock tree.
+The clusters are placed and fixed at the nodes of a 20 µm grid over the
+standard-cell area, with columns in the west input band and in the channels
+between the capture macros and between the spectral macros, and with nodes
+added until every row site has each kind of spare cell within 20 µm Manhattan
+distance. 69 clusters fill two rows each. Six sit in the capture channel and
+beside the spectral macros, where the rows are about 85% full, and take three
+to eight rows. ``views/orxeq_spare/spare_map.txt`` gives each cluster's node,
+box, cells and places, and for each clock the nearest ungated leaf net of its
+tree: a net that drives register clock pins and reaches the clock's source
+through no clock gate other than the dividers of clk_div2 and clk_div4. In
+shift mode clk_scan runs on the clk_fast tree.
+
+A fix that needs a gate disconnects the gate's inputs from the cluster's tie
+nets and wires them, and its output, into the logic. A fix that needs a
+register uses a spare flip-flop. Its ``CLK`` goes to the ungated leaf net of its
+domain that the map names, its ``SE`` to the ``scan_en`` tree, its ``SI`` into a
+chain between two chain flops and its ``QN`` to the next flop's ``SI``, and its
+``D`` to the logic. The cell has only an inverted output, so the chain grows by
+one and its parity flips, and the chain list of the build must be updated with
+it. The flip-flop must not be left with ``SE`` tied low: it then loads ``D`` in
+shift and breaks the chain.
+
+The revision in ``CONFIG`` bits 7:4 comes from one ``BUFx2_ASAP7_75t_R`` per
+bit, ``spare_rev_gate4`` to ``spare_rev_gate7``, beside the register port's
+read logic. Each has a ``TIEHIx1`` (``spare_rev_hi<b>``) and a ``TIELOx1``
+(``spare_rev_lo<b>``) within 5 µm, and its input is on the tie that gives
+revision 1 (bit 4 high). The next revision number is a change of the input
+wire of each bit that differs, in metal.

@@ -101,7 +101,8 @@ proc boundary_net {reference} {
 # NEW CELLS
 # Where the new cones read a start net more than once, they read it through a buffer of
 # their own beside its driver, so that the start net gains one pin and a short stub, and
-# its own paths keep their timing
+# its own paths keep their timing. With ECO_BUFFER_ALL every start net that they read gets
+# such a buffer, so that the repair after routing can reach each of their long wires.
 set db [ord::get_db]
 set new_cells {}
 set boundary_buffers [dict create]
@@ -115,7 +116,8 @@ foreach cell $eco_cells {
 proc buffered_net {reference} {
   global block boundary_buffers buffer_master new_cells new_loads eco_prefix
   set net [boundary_net $reference]
-  if {[lindex $reference 0] in {new const} || [dict get $new_loads $reference] < 2} { return $net }
+  if {[lindex $reference 0] in {new const}} { return $net }
+  if {[dict get $new_loads $reference] < 2 && ![info exists ::env(ECO_BUFFER_ALL)]} { return $net }
   set name [$net getName]
   if {![dict exists $boundary_buffers $name]} {
     set index [dict size $boundary_buffers]

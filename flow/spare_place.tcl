@@ -18,5 +18,7 @@ proc place_spare_cells {file} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
   }
+  # The later sessions keep start cells untouched, and global_connect passes such cells by
+  global_connect
   return [llength $spare_cells]
 }
