@@ -64,7 +64,9 @@ built = "$build/views/spare_map.txt"
 
 # ECO TARGETS
 # No start cell moves or changes size, and only the 134 cells of the four replaced revision
-# cones are removed
+# cones are removed. The added cells are the 1,650 spares, the 178 cells of the new cones and
+# revision bits and the 163 buffers at their start nets, with 2% more for the repair. Run
+# spare-3 rerouted 1,452 nets, and the bound leaves a tenth more.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -72,6 +74,14 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 134
+
+[[goal]]
+figure = "cells_added"
+max = 2030
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1600
 
 [[goal]]
 figure = "cells_resized"
