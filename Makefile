@@ -109,13 +109,6 @@ picture: $(PICTURE_ODB) scripts/layout_picture.tcl
 	  openroad -gui -no_splash -exit scripts/layout_picture.tcl
 	convert $(BUILD)/reports/layout.png -colors 32 doc/images/orxeq_layout.png
 
-# The spare-cell level's picture, with every added cell in red
-.PHONY: spare-picture
-spare-picture: $(SPARE_BUILD)/6_final.odb scripts/layout_picture.tcl
-	PICTURE_ODB=$(SPARE_BUILD)/6_final.odb PICTURE_PNG=$(SPARE_BUILD)/reports/layout.png PICTURE_MARK=spare \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/layout_picture.tcl
-	convert $(SPARE_BUILD)/reports/layout.png -colors 32 doc/images/orxeq_spare_layout.png
-
 # Tree and setup at SS, hold at FF, then setup again at SS, each with one corner loaded.
 # Hold repair with both corners loaded had not ended after 20 minutes.
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl flow/repair.tcl flow/slack.tcl $(SDC)
@@ -623,3 +616,10 @@ spare-check-faults: $(START_BUILD)/5_1_scan.odb
 	  grep -m 3 "^FAIL spare check" $(SPARE_CI)/$$fault.check.log || { \
 	    echo "FAIL spare-check-faults: no failing line with $$fault"; tail -n 5 $(SPARE_CI)/$$fault.check.log; exit 1; }; \
 	done; echo "spare check faults caught"
+
+# The spare-cell level's picture, with every added cell in red
+.PHONY: spare-picture
+spare-picture: $(SPARE_BUILD)/6_final.odb scripts/layout_picture.tcl
+	PICTURE_ODB=$(SPARE_BUILD)/6_final.odb PICTURE_PNG=$(SPARE_BUILD)/reports/layout.png PICTURE_MARK=spare \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/layout_picture.tcl
+	convert $(SPARE_BUILD)/reports/layout.png -colors 32 doc/images/orxeq_spare_layout.png
