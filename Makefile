@@ -623,3 +623,27 @@ spare-picture: $(SPARE_BUILD)/6_final.odb scripts/layout_picture.tcl
 	PICTURE_ODB=$(SPARE_BUILD)/6_final.odb PICTURE_PNG=$(SPARE_BUILD)/reports/layout.png PICTURE_MARK=spare \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/layout_picture.tcl
 	convert $(SPARE_BUILD)/reports/layout.png -colors 32 doc/images/orxeq_spare_layout.png
+
+# METAL-ONLY REHEARSALS
+# On scratch copies of the level's final database, never released. A spare flip-flop joins
+# chain 12 in metal, once with its scan enable on scan_en and once left tied: the shift check
+# must pass and then fail. The revision goes from 1 to 2 by two tie wires, and sign-off's
+# frozen (base_layers) and equiv must pass against the revision-2 RTL and equiv fail against
+# revision 1's. Each routes the changed nets on the whole die, about 15 minutes.
+SPARE_REHEARSAL = build/spare_rehearsal
+.PHONY: spare-rehearsals
+spare-rehearsals: $(SPARE_BUILD)/6_final.odb
+	@mkdir -p $(SPARE_REHEARSAL); status=0; \
+	for mode in scan tied; do \
+	  REHEARSAL_ODB=$(SPARE_BUILD)/6_final.odb REHEARSAL_OUT=$(SPARE_REHEARSAL)/chain_$$mode.odb \
+	    CHAIN_LIST=$(SPARE_CHAINS) CHAIN_OUT=$(SPARE_REHEARSAL)/chains_$$mode.txt REHEARSAL_SE=$$mode \
+	    THREADS=$(THREADS) openroad -threads $(THREADS) -no_splash -exit tests/rehearsal/spare_flop_chain.tcl \
+	    > $(SPARE_REHEARSAL)/chain_$$mode.log 2>&1 || { echo "FAIL rehearsal: chain $$mode"; exit 1; }; \
+	  SCAN_CHAINS=$(SPARE_REHEARSAL)/chains_$$mode.txt SCAN_WORK=$(SPARE_REHEARSAL)/shift_$$mode \
+	    bash scripts/scan_shift.sh $(SPARE_REHEARSAL)/chain_$$mode.odb > $(SPARE_REHEARSAL)/shift_$$mode.log 2>&1; \
+	  result=$$?; tail -n 1 $(SPARE_REHEARSAL)/shift_$$mode.log; \
+	  if [ $$mode = scan ] && [ $$result -ne 0 ]; then status=1; fi; \
+	  if [ $$mode = tied ] && [ $$result -eq 0 ]; then echo "FAIL rehearsal: the shift check passed with SE tied"; status=1; fi; \
+	done; \
+	REHEARSAL_WORK=$(SPARE_REHEARSAL) THREADS=$(THREADS) bash tests/rehearsal/revision_metal.sh || status=1; \
+	exit $$status

@@ -360,6 +360,52 @@ solver files are those of release 1.1, and on the grade's copy the solver unit
 testbench fails both others as described above (``drain starts at count 7``,
 ``predictor stopped 8 times, expected 1``).
 
+Spare-cell base
+---------------
+
+The level ``orxeq_spare`` runs revision 1's function with spare clusters and
+revision cells in its RTL, so its tests are revision 1's, unchanged, on a copy
+of the sources with the level's patch. The spare and tie cells are kit cells,
+and the project's own simulations read models of them written from their
+Liberty functions (``tests/unit/models``, added by the patch). Without those
+models the register unit test, the directed test and the four-state run stop
+on an unknown module. With them all three pass, and the top-level testbench
+passes all 16 runs. ``REVISION`` reads 1. A scratch copy of the sources with
+bit 5's gate on its tie-high cell failed the bench's ``CONFIG`` check in run
+regs (read ``0x00000032``).
+
+The spare check (``make spare-check``, ``scripts/check_spare.py``) holds the
+final database to the plan: every cluster complete, fixed and on its rows,
+every row site within 20 µm of each spare master, every spare input on its
+cluster's tie, no spare output loaded, no spare flip-flop on a chain or a
+clock net, and each revision gate with a tie of each polarity within 5 µm and
+the ties giving revision 1. Its faults run in the level's sign-off, with a
+third for the gate-level bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Caught by
+   * - ``spare_cluster_removed``
+     - the 22 cells of cluster c05 are removed
+     - spare check (``cluster c05 has 0 of its 22 cells``, and sites 20.3 to
+       26.2 µm from the nearest master)
+   * - ``spare_output_loaded``
+     - ``u_inv_a/Y`` of cluster c20 drives ``u_inv_b/A`` in place of its tie
+     - spare check (the loaded output and the input off its tie)
+   * - ``revision_bit_moved``
+     - ``spare_rev_gate5/A`` moves to ``spare_rev_hi5`` (revision 3)
+     - sign-off ``gatesim``: the locked bench's ``CONFIG`` check on the final
+       netlist
+
+CI runs the grid, the packing, the spare check and its first two faults on
+release 1.1's scan-stitched placement (``make spare-check-faults``), with a
+grid generated for that database. It has no revision cells, so the check runs
+there with ``CHECK_REVISION=0``, which it prints, and the revision items are
+judged on the level's own database only.
+
 Known weaknesses
 ----------------
 

@@ -260,3 +260,36 @@ routing stages.
      - 0
      - 7,519.8, 7,528.8 and 7,702.9 (cell area, sign-off)
      - :doc:`signoff`
+   * - spare-1
+     - revision 1 with ``spare/orxeq_spare.patch``, spare flow of commit d56d0fa,
+       on release-6's ECO database
+     - routed; first ECO round only
+     - -207.6 (clk_fast, SS, flow's own timing, ``hold_rdata[7:4]``)
+     - -560.3
+     - +7.7 func FF (flow's own timing)
+     - not run
+     - 0
+     - not run
+     - :doc:`spare`
+   * - spare-2
+     - the same with the setup repair of the trim round, commit 6c85570
+     - routed and signed off but for ``grid``, ``ir`` (cluster supply pins)
+       and ``electrical`` (one start net at 0.332 ns)
+     - +8.7 (flow's own timing)
+     - 0
+     - +7.7 func FF
+     - not run
+     - 0
+     - 7,723.6 (cell area, sign-off)
+     - :doc:`spare`
+   * - spare-3
+     - commit f7b0856, supply pins connected and every start net read through a
+       buffer
+     - routed; sign-off of the physical and timing checks passed
+     - +13.1 (clk_fast, SS, sign-off)
+     - 0
+     - +7.4 func and shift FF (sign-off)
+     - not run
+     - 0
+     - 7,735.0 (cell area, sign-off)
+     - :doc:`spare`

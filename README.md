@@ -8,13 +8,15 @@ recursion in FP32, and filters the captured observation with those taps for the
 EVM and ACLR metrics block. It is one flat ASAP7 level of about 50,000 placed
 cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
-Release 1.3.1 signs off the speed grade `orxeq_1200` that release 1.3 added:
-revision 1 closed at 1,200 MHz (clk_fast 833.333 ps) in the same outline,
-keep-out, pins and power pins, for radio units whose converter clock runs at
-1,200 MHz. It changes and adds tests only, and every database and view is
-equal to the byte to release 1.3's. Release 1.2 is revision 1 of the block at
-1,125 MHz: a functional ECO, `orxeq_eco1`, on the routed database of release
-1.1. Writes that the register port ignored without a trace now set
+Release 1.4 adds the spare-cell base `orxeq_spare`: revision 1 at 1,125 MHz,
+as in release 1.2, with 75 clusters of unused cells over the standard-cell area
+and the revision number read from tie cells of its own, built on release 1.2's
+final database with every release 1.2 cell in place. The next function fix can
+then be made in metal and via layers only. Release 1.3.1 signed off the speed
+grade `orxeq_1200`: revision 1 closed at 1,200 MHz (clk_fast 833.333 ps) in the
+same outline, keep-out, pins and power pins. Release 1.2 is revision 1 of the
+block at 1,125 MHz: a functional ECO, `orxeq_eco1`, on the routed database of
+release 1.1. Writes that the register port ignored without a trace now set
 `CMD_REJECTED` (and raise `cfg_irq` where its enable is set), so that a
 mistyped address is visible to firmware, and `CONFIG` bits 7:4 read the
 revision, 1 (ORXEQ interface specification, Revisions).
@@ -31,6 +33,15 @@ capture SRAMs of the reference and observation streams in the west (cap ref,
 cap obs), FFT banks, cross, power and reference spectra along the north edge,
 the solver's workspace (ws) on the east edge, and the monitor keep-out in the
 northeast corner.
+
+![Spare-cell base](doc/images/orxeq_spare_layout.png)
+
+The spare-cell base, run spare-3 (`make spare-picture`), whose final database
+run release-7 gave again to the byte: every cell that release 1.4 adds is red,
+on the grey of release 1.2's cells and fill. The 75 clusters lie in rows about
+20 µm apart. Those in the capture channel and beside the spectral macros
+spread over more rows, and the revision cones, their buffers and the revision
+cells are the scattered red along the south edge.
 
 ## Status
 
@@ -80,6 +91,48 @@ Each passed its lock, its record (19 of 19 figures) and its committed views
 Their records are in `runs/signoff.rst` (Release-6). CI (`.ci/run`, which
 calls `make ci`) on a clean clone of commit 03dc3eb with an empty `HOME` gave
 26 passed, 0 failed in 20.4 minutes, the faults of revision 1 included.
+
+### What changed in release 1.4
+
+No earlier release holds spare cells, so every function fix needed a new
+base-layer mask set. Release 1.4 is the base for metal-only fixes, and itself
+the last base-layer change that they need (`doc/integration.rst`, Spare cells
+and metal-only ECOs; `runs/spare.rst`).
+
+- The level's sources are revision 1's with `spare/orxeq_spare.patch`: a
+  cluster module of 22 kept kit cells (inverters, a buffer, a stronger
+  inverter, a hold buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, XOR2,
+  XNOR2, an AO22 and inverter as a multiplexer, two scan flip-flops, a tie of
+  each polarity), one instance per cluster of `spare/clusters.txt`, and in the
+  register port a buffer and two ties per `CONFIG` bit 7:4 for the revision.
+  Models of the new cells, written from their Liberty functions, let the
+  four-state run, the directed test and the register unit test compile them.
+  Releases 1.1, 1.2 and 1.3.1 build unchanged.
+- `flow/spare_grid.py` wrote the cluster list from release 1.2's final
+  database: a 20 µm grid with columns in the west input band and the macro
+  channels, and nodes added until every row site is within 20 µm of each spare
+  cell type. That takes 75 clusters, 1,650 cells and 191.4 µm², 0.79 points of
+  utilization, more than the plan's 45 to 60 clusters, because a cluster's
+  cells spread up to 10.5 µm from its node in the full rows. 69 clusters
+  fill two rows, and six in the capture channel and beside the spectral macros
+  take three to eight.
+- The layout stage places the clusters as packed and fixes them, and replaces
+  the four cones that read the revision by structure, behind a buffer at the
+  driver of each of the 163 start nets they read. The SAT sweep of release
+  1.2's cone transfer proves those cones constant, so `flow/spare_patch.py`
+  replaces every cone that reads a revision cell. It removes 134 cells of the
+  old cones, 72 of them release 1.2's `eco1_*` cells of bit 4. Every added cell
+  has the prefix `spare`, and every other cell stays locked.
+- A trim round on the routed and extracted database repairs setup at SS on the
+  nets that new cells drive (3 resizes) and hold at FF in both modes on the
+  nets into endpoints below 5 ps (none), and routes what changed. Setup,
+  hold, slew and IR drop came out as release 1.2's or better, apart from FF
+  hold, which lost 0.7 ps (`runs/spare.rst`).
+- The spare check (`make spare-check`) holds the final database to the grid,
+  the ties, the unloaded outputs, the spare flip-flops' pins and the revision
+  ties within 5 µm. The spare map (`views/orxeq_spare/spare_map.txt`) gives
+  each cluster's place and cells and the nearest ungated leaf net of each
+  clock, for the next fix's mapping.
 
 ### What changed in release 1.3.1
 
@@ -294,21 +347,24 @@ with the SRAMs as black boxes. Each model is written in a session with its own
 corner alone. The chip reads a model with `read_liberty -max` and its min model
 with `read_liberty -min` (`doc/integration.rst`, Min models). The abstract and
 the models are committed in `views/` for release 1.1 (`make commit-views`) and
-in `views/orxeq_eco1/` for release 1.2 (`make eco1-commit-views`) and in
+in `views/orxeq_eco1/` for release 1.2 (`make eco1-commit-views`), in
 `views/orxeq_1200/` for the grade (`make grade-views`, `make
-grade-commit-views`), and each sign-off configuration's `rebuilt` check
-compares them with the rebuilt ones.
-The ECO's abstract is equal to release 1.1's. `make check-models` times each
+grade-commit-views`) and in `views/orxeq_spare/` for release 1.4 (`make
+spare-views`, `make spare-commit-views`), with its spare map. Each sign-off
+configuration's `rebuilt` check compares them with the rebuilt ones.
+The ECO's abstract is equal to release 1.1's, and release 1.4's to release
+1.2's. `make check-models` times each
 model pair at the ports against flat timing of the same database.
 
 ## Tools
 
 - `signoff`, the installed sign-off command, configured in `signoff/orxeq.toml`
-  (release 1.1), `signoff/orxeq_eco1.toml` (the ECO) and
-  `signoff/orxeq_1200.toml` (the grade), which share `signoff/orxeq.block.toml`. Only its `SIGNOFF PASS` counts as signed off.
-- Yosys 0.69 with `read_slang` and its ABC (`yosys-abc`), OpenROAD,
-  Verilator 5, Icarus Verilog, KLayout, GNU patch, and Python 3 with NumPy
-  (`/usr/bin/python3`).
+  (release 1.1), `signoff/orxeq_eco1.toml` (the ECO), `signoff/orxeq_1200.toml`
+  (the grade) and `signoff/orxeq_spare.toml` (the spare-cell base), which share
+  `signoff/orxeq.block.toml`. Only its `SIGNOFF PASS` counts as signed off.
+- Yosys 0.69 with `read_slang` and its ABC (`yosys-abc`), OpenROAD (with its
+  Python, `openroad -python`, and NumPy there), Verilator 5, Icarus Verilog,
+  KLayout, GNU patch, and Python 3 with NumPy (`/usr/bin/python3`).
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
   (default `/opt/orfs/flow`), read where it lies.
 
@@ -316,7 +372,7 @@ model pair at the ports against flat timing of the same database.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests, the faults of revision 1 and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, the faults of revision 1, `signoff run --only design,bench`, and its flow through placement with `signoff run --early` and the floorplan check, beside release 1.1's |
+| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests, the faults of revision 1 and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, the faults of revision 1, `signoff run --only design,bench`, and its flow through placement with `signoff run --early` and the floorplan check, beside release 1.1's; for the spare-cell base, its register unit test, directed test and four-state run, `signoff run --only lock,design,bench` on its copy, and the spare check with its two faults on release 1.1's scan-stitched placement |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `trim`, `final` | the flow stages of release 1.1, each saving its database in `build/orxeq/` |
 | `make eco1` | the functional ECO on release 1.1's final database, in `build/orxeq_eco1/` |
 | `make eco1-source` | the patched copy of the RTL and tests in `build/orxeq_eco1/src/` |
@@ -326,14 +382,22 @@ model pair at the ports against flat timing of the same database.
 | `make grade` | the 1,200 MHz grade to GDS in `build/orxeq_1200/` (`grade-place` through placement) |
 | `make grade-source` | the copy of the sources with revision 1's and the grade's patches in `build/orxeq_1200/src/` |
 | `make grade-views`, `grade-checks`, `grade-commit-views` | the grade's views, own checks and committed views |
-| `make signoff` | all three levels to GDS, then the whole `signoff run` of each and the project's own checks on each |
+| `make spare` | the spare-cell base on release 1.2's final database, in `build/orxeq_spare/` (`spare-layout` once release 1.2 is built) |
+| `make spare-source` | the copy of the sources with revision 1's patch and `spare/orxeq_spare.patch`, and the cluster instances, in `build/orxeq_spare/src/` |
+| `make spare-views`, `spare-checks`, `spare-commit-views` | the level's views and spare map, own checks (with the spare check) and committed views |
+| `make spare-check`, `spare-map` | the spare check on the level's final database; the spare map |
+| `make spare-check-faults` | the grid, the packing, the spare check and its two faults on release 1.1's scan-stitched placement (in CI) |
+| `make spare-grid` | writes `spare/clusters.txt` anew from release 1.2's final database |
+| `make spare-except` | prints the level's frozen table's `except` list from its build |
+| `make spare-picture` | the level's layout picture, with the added cells in red |
+| `make signoff` | all four levels to GDS, then the whole `signoff run` of each and the project's own checks on each |
 | `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, model check, floorplan |
 | `make views` | hand-off views in `build/orxeq/views/` (LEF, Liberty per corner and mode, SDC, netlist, SPEF, GDS) |
 | `make check-models` | the timing models and min models against flat timing at the ports |
 | `make commit-views` | copies the abstract and the models into `views/` |
 | `make check-floorplan` | holds a database to the floorplan targets |
 | `make bench` | the testbench through `signoff run --only bench` |
-| `make picture` | the layout picture in `doc/images/` |
+| `make picture` | release 1.1's layout picture in `doc/images/` |
 | `python3 scripts/integration_tables.py --build build/orxeq --run NAME` | the generated tables of the integration notes |
 
 `build/` may be a link to a folder elsewhere. `THREADS` sets the thread count
@@ -350,12 +414,15 @@ of every tool (default 4).
 | `tests/unit/` | unit testbenches |
 | `tests/directed/` | a directed test of the register port and streams, written from the interface specification |
 | `tests/faults/` | the planted faults that each own check must catch, and in `revision1/` the faults that revision 1's tests must catch |
+| `tests/spare/` | the CI database of the spare check |
+| `tests/rehearsal/` | the two metal-only rehearsals on scratch copies of the spare-cell base |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis and OpenROAD stage scripts |
 | `scripts/` | own checks, CI script, layout picture, twiddle table generator |
-| `signoff/` | the sign-off configurations of the three levels, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the four levels, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, integration |
-| `views/` | the committed abstract and timing models, release 1.2's in `views/orxeq_eco1/`, the grade's in `views/orxeq_1200/` |
+| `views/` | the committed abstract and timing models, release 1.2's in `views/orxeq_eco1/`, the grade's in `views/orxeq_1200/`, release 1.4's with its spare map in `views/orxeq_spare/` |
+| `spare/` | the spare-cell level's patch and its generated cluster list |
 | `eco/` | the patch of the functional ECO: RTL and tests of revision 1 |
 | `grade/` | the timing patches of the 1,200 MHz grade, applied after revision 1's |
 | `runs/` | the run table, the records of deciding runs and `signoff.csv` |
