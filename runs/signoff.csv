@@ -50,3 +50,20 @@ orxeq_eco1,setup_slack_ns,0.012072
 orxeq_eco1,synth_cells,47676
 orxeq_eco1,timed_endpoints,38634
 orxeq_eco1,wire_length_um,475753
+orxeq_spare,bench_estimate_div4_cycles,18847
+orxeq_spare,bench_mac_lanes,2
+orxeq_spare,bench_output_interval_cycles,16
+orxeq_spare,cell_area_um2,7735.01
+orxeq_spare,core_area_um2,24253.7
+orxeq_spare,die_area_um2,25655.2
+orxeq_spare,excepted_endpoints,184
+orxeq_spare,exceptions,12
+orxeq_spare,hold_slack_ns,0.007384
+orxeq_spare,max_delays_ns,0.888889
+orxeq_spare,output_rate,32
+orxeq_spare,period_ns,0.888889
+orxeq_spare,power_mw,59.7654
+orxeq_spare,setup_slack_ns,0.013123
+orxeq_spare,synth_cells,49406
+orxeq_spare,timed_endpoints,38634
+orxeq_spare,wire_length_um,481395
