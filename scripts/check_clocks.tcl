@@ -169,12 +169,25 @@ foreach pin {u_clkrst.u_gate_div2.u_icg/CLK u_clkrst.u_gate_div4.u_icg/CLK u_clk
 }
 
 set sinks [dict create]
-# Clock gates are part of the tree, not sinks
+# Clock gates are part of the tree, not sinks. A spare flip-flop's clock pin is tied low
+# until a fix connects it, so it is counted and left out.
+set tied 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+  set tie ""
+  if {[$iterm getNet] ne "NULL"} {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tie $other }
+    }
+  }
+  if {$tie ne ""} {
+    incr tied
+    continue
+  }
   dict set sinks [[$iterm getInst] getName] [list $pin [domain_of [$iterm getNet]]]
 }
+if {$tied} { puts "register clock pins on a tie cell, left out as sinks: $tied" }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock [$inst findITerm clk]
