@@ -565,7 +565,7 @@ spare-checks: spare
 	@failed=""; \
 	$(SPARE_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt \
 	  SIGNOFF_SPEF=build/signoff_spare/parasitics/CORNER.spef FOUR_STATE_BENCH=$(SPARE_SRC)/tests/four_state/four_state_tb.sv \
-	  FOUR_STATE_MODELS="$$(ls $(SPARE_SRC)/tests/unit/models/*.v)" || failed="$$failed checks"; \
+	  FOUR_STATE_MODELS="$$(echo $(SPARE_SRC)/tests/unit/models/*.v)" || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory spare-check || failed="$$failed spare-check"; \
 	if [ -n "$$failed" ]; then echo "spare checks failed:$$failed"; exit 1; fi; \
 	echo "spare checks passed"
