@@ -578,3 +578,101 @@ alone on the machine, gave 26 passed and 0 failed in 20.4 minutes; the two new
 steps, the faults of revision 1 on the ECO's and the grade's sources, took 70
 and 68 s. A run on commit 2c391c4 beside release-6 gave the same in 19.4
 minutes.
+
+Release-7: release 1.4, the spare-cell base
+-------------------------------------------
+
+Release-7 is one ``make signoff THREADS=14`` from a clean checkout of commit
+f7b0856 with an empty build folder. About 25 minutes in, long before the spare
+level was built, the checkout took commits 325304d and 142cb2d, which change
+only the spare level's committed views and its sign-off goals. It built
+release 1.1 to GDS, the ECO on its final database, the spare-cell base on the
+ECO's and the grade beside them. CI ran beside it for its first 36 minutes.
+The spare level's first detailed routing took 40 minutes there, against 17 in
+run spare-3.
+
+The sign-off runs of the ECO and the grade inside ``make signoff`` did not
+finish: the kernel's out-of-memory killer ended both about two hours in, after
+``crossings``, while a release run of release 1.1 had been started beside
+three sign-off runs and the spare level's routing. That release run was
+stopped, and both were run again in the same build with the same command
+(``signoff run signoff/NAME.toml --record --out build/signoff_NAME``), one
+after the other beside the spare level's sign-off. The runs that count are
+these:
+
+::
+
+    SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF PASS orxeq_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF PASS orxeq_1200: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS orxeq_spare: 30 passed; not applicable: lock, antenna, levels, record
+    checks passed (make checks, release 1.1)
+    checks passed (make eco1-checks, the ECO)
+    checks passed (make grade-checks, the grade)
+    spare checks passed (make spare-checks, the spare-cell base, run again as below)
+
+The final databases of release 1.1, the ECO and the grade are equal to the
+byte to release-6's, and so are their views. The spare level's final database
+is equal to the byte to run spare-3's, and its views to the committed ones
+(``rebuilt`` 12 of 12, the spare map included). The figures that ``--record``
+wrote to ``runs/signoff.csv`` for the three earlier levels are unchanged.
+
+The own checks of the spare level failed inside ``make signoff`` on two faults
+of the project's scripts, not of the design. The four-state run got its list
+of models with line breaks, which broke the recipe's quoting, and the clock
+check stopped at the first spare flip-flop, whose clock pin is on its
+cluster's tie cell. Both were fixed (commits b8b7148 and 0a34c3a: the clock
+check counts such pins and leaves them out as sinks), the checkout took the two
+commits, and ``make spare-checks`` ran again on release-7's build. The clock
+check on the spare level gives clk_fast insertion 294.9 to 335.8 ps at SS and
+skew at most 63.1 ps, within 1.6 ps of release 1.2's.
+
+Functional checks per level (release-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - orxeq
+     - orxeq_eco1
+     - orxeq_1200
+     - orxeq_spare
+   * - bench
+     - 16 of 16
+     - 16 of 16
+     - 16 of 16
+     - 16 of 16
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+   * - mutants, all / control
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 17 of 20
+   * - faults
+     - 6 of 6 (own checks)
+     - not applicable
+     - not applicable
+     - 3 of 3 (spare check, gate-level bench)
+
+The control survivors are the same three on every level, each caught by a
+unit testbench (``doc/verification.rst``).
+
+The release runs, ``signoff run signoff/NAME.toml --release`` on release-7's
+build from the project's folder, the locked limits beside it, ended:
+
+::
+
+    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    (orxeq_spare: the release run had not ended when this was written)
+
+The run of release 1.1 ran beside release-7's sign-off of three levels and was
+stopped once when memory ran out (above), then run again after them. CI
+(``.ci/run``) on a clean clone of commit 142cb2d with an empty ``HOME``, beside
+release-7, gave 32 passed and 0 failed in 36 minutes. The six new steps of the
+spare level took 4.3 minutes of it.

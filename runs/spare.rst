@@ -79,6 +79,109 @@ new cones read, and removed the 134 cells of the old cones, 72 of them release
 The revision gates sit beside the read logic at x = 128 to 138 µm, y = 18 to
 25 µm, and each tie lies 0.22 to 1.40 µm from its gate.
 
+Timing and physical figures
+---------------------------
+
+Sign-off of release 1.2 (run release-6) against the spare-cell base (run
+release-7, whose final database is run spare-3's to the byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.4
+   * - Setup func SS / TT / FF (ps)
+     - +12.1 / +150.7 / +227.1
+     - +13.1 / +155.3 / +226.3
+   * - Hold func SS / TT / FF (ps)
+     - +21.7 / +18.5 / +8.1
+     - +23.4 / +18.4 / +7.4
+   * - Hold shift SS / TT / FF (ps)
+     - +18.2 / +17.1 / +8.1
+     - +19.7 / +18.3 / +7.4
+   * - Clock latency, worst (ps)
+     - 292.3
+     - 292.7
+   * - Clock skew / port skew (ps)
+     - 96.6 / 68.6
+     - 97.5 / 69.8
+   * - Clock-pin slew at TT (ps)
+     - 52.1
+     - 52.1
+   * - IR drop VDD
+     - 2.260%
+     - 2.260%
+   * - Power, workload at TT (mW)
+     - 59.760 (leakage 1.4842)
+     - 59.765 (leakage 1.4846)
+   * - Cell area (µm²), utilization
+     - 7,528.8, 54.9%
+     - 7,735.0, 55.7%
+   * - Placed cells
+     - 50,627
+     - 52,484
+
+No worst slack lost more than 3 ps. The worst hold path at FF, in both modes,
+is now ``sw_tap_wdata[7]`` into ``u_regs.weight[7]`` at +7.4 ps, a path that had
++10.0 ps in release 1.2. Neither register nor the net between them is read or
+changed by the patch, so its 2.6 ps went with wires that the router moved
+around the new nets, the case that SP4 of the design review foresaw. The worst
+setup path at SS is now ``u_fir.high_save[20]`` into ``u_fir.rounded[47]``
+(+13.1 ps); release 1.2's, ``eq_tready`` into ``fir_rd_addr[7]`` (+12.1 ps), is
+no longer among the worst. Power rose by 5 µW, and the clock figures by at most
+1.2 ps.
+
+Sign-off's ``frozen`` check against release 1.2's final database passed on
+ports, pins, pin order, outline, clock tree and placement, with 150 changes
+allowed on ``clock_tree`` (the spare flip-flops) and 134 on ``placement`` (the
+removed cones). Its figures: 1,987 cells added, 134 removed, none resized or
+moved, 1,452 nets rerouted. 1,991 cells carry the prefix; the difference of
+four was not looked into. The goals bound them at 2,030 cells added, 134
+removed, 0 resized and moved and 1,600 nets rerouted. The abstract is equal to
+release 1.2's to the byte.
+
+Metal-only rehearsals
+---------------------
+
+``make spare-rehearsals`` runs two changes on scratch copies of the level's
+final database, which are never released. They ran on run spare-3's final
+database (sha256 ``fa409e7c…``).
+
+A spare flip-flop joins a chain. The script takes the free spare flip-flop
+nearest a chain flop that has a successor, ``spare.c41.u_flop_b``, 0.27 µm from
+``u_solver.u_pred.hold[25]``, position 295 of chain 12 (clk_div4). In
+connections only, its ``SE`` goes to that flop's ``SE`` net (traced back to
+``scan_en`` through buffers), its ``SI`` to the net that fed the next flop's
+``SI``, the next flop's ``SI`` to its ``QN``, and its ``CLK`` to the nearest
+ungated leaf of clk_div4, ``clknet_leaf_13_clk_div4_regs`` at 1.73 µm. ``D``
+stays tied. The chain list gets the flop at position 296, length 376 and
+parity even. The five changed nets were routed again on the whole die (894 s,
+no violation). The shift check then passed, and with ``SE`` left on its tie
+it failed chain 12, since the flop loads ``D`` in shift::
+
+    PASS scan-shift: all 16 chains
+    12    clk_div4      376  even   FAIL, pattern never appears
+    FAIL scan-shift: 1 of 16 chains do not shift as listed
+
+The revision goes from 1 to 2. ``spare_rev_gate4/A`` moves from
+``spare_rev_hi4`` to ``spare_rev_lo4`` and ``spare_rev_gate5/A`` from
+``spare_rev_lo5`` to ``spare_rev_hi5``; bits 6 and 7 stay. Only those two nets
+lost their wires, and routing took 842 s with no violation. A copy of the
+level's sources with ``REVISION`` at 2 was synthesized (60 s), and its netlist
+differs from the level's only in those two gate inputs. A scratch sign-off
+configuration with ``[frozen]`` keeping ``base_layers`` against the level's
+final database then gave::
+
+    revision 2's netlist:  PASS frozen 1 of 1 (base_layers), PASS equiv 6 of 6
+    revision 1's netlist:  PASS frozen, FAIL equiv 5 of 6: 2 of 7539 registers'
+                           next states differ: u_regs.u_crossing.hold_rdata[4], [5]
+
+So the base holds the next revision as a change of metal and vias alone. Its
+``frozen`` figures still count 2 cells added and 2 removed, although
+``base_layers`` finds no change; this was not looked into. Timing, extraction,
+DRC and LVS of the rehearsal copies were not run.
+
 What failed on the way
 ----------------------
 

@@ -45,52 +45,69 @@ cells are the scattered red along the south edge.
 
 ## Status
 
-Release 1.3.1 is commit 2c391c4 with the records that follow it. It holds
-three levels, each with its own sign-off configuration, and all three are
+Release 1.4 is commit 0a34c3a with the records that follow it. It holds
+four levels, each with its own sign-off configuration, and all four are
 signed off:
 
 | Level | What it is | Configuration | Database | Status |
 |---|---|---|---|---|
-| `orxeq` | release 1.1, revision 0 at 1,125 MHz, rebuilt unchanged by `make` | `signoff/orxeq.toml` | `build/orxeq/6_final.odb` | SIGNOFF PASS, run release-6 |
-| `orxeq_eco1` | release 1.2, revision 1 at 1,125 MHz, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-6 |
-| `orxeq_1200` | release 1.3, revision 1 at 1,200 MHz, built from its own copy of the sources | `signoff/orxeq_1200.toml` | `build/orxeq_1200/6_final.odb` | SIGNOFF PASS, run release-6 |
+| `orxeq` | release 1.1, revision 0 at 1,125 MHz, rebuilt unchanged by `make` | `signoff/orxeq.toml` | `build/orxeq/6_final.odb` | SIGNOFF PASS, run release-7 |
+| `orxeq_eco1` | release 1.2, revision 1 at 1,125 MHz, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-7 |
+| `orxeq_1200` | release 1.3, revision 1 at 1,200 MHz, built from its own copy of the sources | `signoff/orxeq_1200.toml` | `build/orxeq_1200/6_final.odb` | SIGNOFF PASS, run release-7 |
+| `orxeq_spare` | release 1.4, revision 1 at 1,125 MHz with 75 spare clusters and the revision on tie cells, on release 1.2's final database | `signoff/orxeq_spare.toml` | `build/orxeq_spare/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-7 |
 
-One `make signoff THREADS=14` from a clean checkout of commit 2c391c4, with an
-empty build folder (run release-6, 133 minutes), rebuilt release 1.1 to
-GDS, built the ECO on its final database and the grade beside them, and ended:
+One `make signoff THREADS=14` from a clean checkout of commit f7b0856, with an
+empty build folder (run release-7), rebuilt release 1.1 to GDS, built the ECO
+on its final database, the spare-cell base on the ECO's and the grade beside
+them. About 25 minutes in, long before the spare level was built, its checkout
+took commits 325304d and 142cb2d, which change only the spare level's
+committed views and sign-off goals. The sign-off runs of the ECO and the grade
+inside it were ended by the kernel's out-of-memory killer, after a release run
+had been started beside three sign-off runs and the spare level's routing. They
+were run again in the same build with the same command. The runs that count
+ended:
 
     SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
     SIGNOFF PASS orxeq_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
     SIGNOFF PASS orxeq_1200: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS orxeq_spare: 30 passed; not applicable: lock, antenna, levels, record
     checks passed (make checks, release 1.1)
     checks passed (make eco1-checks, the ECO)
     checks passed (make grade-checks, the grade)
+    spare checks passed (make spare-checks, the spare-cell base, run again as below)
 
-The three final databases are equal to the byte to those of release-5 (and so
-to release-4's and grade-1's), every committed view is equal to the byte to
-the one rebuilt, and the GDS files differ only in their date records. The
-recorded figures (`runs/signoff.csv`) came out unchanged. `lock` is not
-applicable in a checkout that has no locked limits beside it, and `record` only
-writes the figures in a run with `--record`. The project's own checks passed on
-all three databases: the four-state reset run (on each level's RTL and bench),
-the scan shift through all 16 chains, clock insertion and skew in both modes at
-SS and FF, the Vt share, the floorplan check and the model check.
+The spare level's own checks failed inside `make signoff` on two faults of the
+project's scripts, not of the design: the four-state run got its list of
+models with line breaks, and the clock check stopped at the first spare
+flip-flop, whose clock pin is on a tie cell. Both were fixed (commits b8b7148
+and 0a34c3a), and `make spare-checks` ran again on release-7's build.
 
-The release runs, `signoff run signoff/NAME.toml --release` on release-6's
-build from the project's folder at commit 2c391c4 (the locked limits beside it, the recorded
+The final databases of release 1.1, the ECO and the grade are equal to the
+byte to release-6's, and so are their views, so release 1.1, 1.2 and 1.3.1
+build unchanged. The spare level's final database is equal to the byte to that
+of run spare-3, on which its views, picture and rehearsals were made. The
+recorded figures of the three earlier levels (`runs/signoff.csv`) came out
+unchanged, and the spare level has its own row. `lock` is not applicable in a
+checkout that has no locked limits beside it. The project's own checks passed
+on all four databases: the four-state reset run (on each level's RTL and
+bench), the scan shift through all 16 chains, clock insertion and skew in both
+modes at SS and FF, the Vt share, the floorplan check and the model check, and
+on the spare level the spare check.
+
+The release runs, `signoff run signoff/NAME.toml --release` on release-7's
+build from the project's folder (the locked limits beside it, the recorded
 figures in place), compared the lock, the record and the committed views, and
 ended:
 
     SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    (orxeq_spare: the release run had not ended when this was written)
 
-Each passed its lock, its record (19 of 19 figures) and its committed views
-(11 of 11).
-
-Their records are in `runs/signoff.rst` (Release-6). CI (`.ci/run`, which
-calls `make ci`) on a clean clone of commit 03dc3eb with an empty `HOME` gave
-26 passed, 0 failed in 20.4 minutes, the faults of revision 1 included.
+Their records are in `runs/signoff.rst` (Release-7) and `runs/spare.rst`. CI
+(`.ci/run`, which calls `make ci`) on a clean clone of commit 142cb2d with an
+empty `HOME`, run beside release-7, gave 32 passed, 0 failed in 36 minutes; the
+six spare-level steps took 4.3 minutes of it.
 
 ### What changed in release 1.4
 
@@ -240,11 +257,29 @@ in both modes at every corner, on all three levels; the hand-off views with
 shift-mode and min models and their check against flat timing; the
 integration notes (`doc/integration.rst`); a directed test written from the
 interface specification (`tests/directed/`); the functional ECO of revision 1
-and tests of all its specified outcomes; and the 1,200 MHz grade.
+and tests of all its specified outcomes; the 1,200 MHz grade; and the
+spare-cell base with its spare check, spare map and the two metal-only
+rehearsals (`runs/spare.rst`).
 
 Open: nothing. `signoff/pending` is empty.
 
 Weaknesses that pass their limits:
+
+- The spare-cell base has 75 clusters, 1,650 cells and 191.4 µm² (0.79 points
+  of utilization), where the plan estimated 45 to 60 clusters and 0.5 to 0.6
+  points, because every row site must have each spare type, not only a
+  cluster's node, within 20 µm. Six clusters, in the capture channel and
+  beside the spectral macros, span three to eight rows where the plan asked for
+  at most two, since those rows are 80 to 85% full.
+- The spare check runs in CI on release 1.1's scan-stitched placement with a
+  grid made for it, without revision cells (`CHECK_REVISION=0`). Its revision
+  items and the gate-level fault run only in the level's sign-off.
+- The rehearsals' copies were routed but not timed, extracted or run through
+  DRC and LVS, and their `frozen` figures count 2 cells added and 2 removed
+  while `base_layers` finds no change, which was not looked into.
+- The revision cones of the spare-cell base read each start net through a
+  buffer of their own (163 buffers), which the level's synthesis does not
+  have; `equiv` proves the result equal to that netlist.
 
 - The grade has little room: setup +5.3 ps at SS (`access_addr` into the
   register port's read data), hold +5.3 ps at FF in shift and +5.5 ps in func,
@@ -315,24 +350,43 @@ the crossing bound and the SRAM power figures.
 | Mutants | 85% of 30, 70% of 20 control | 100%, 85% | 100%, 85% | sign-off `mutants` |
 | ECO: cells added, removed, moved | at most 160, 34, 0 | 142, 34, 0 | not applicable | sign-off `frozen`, `goals` |
 
+Release 1.4 keeps release 1.2's targets, and its figures (run release-7) are
+release 1.2's within the table of `runs/spare.rst`: setup SS +13.1 ps, hold FF
++7.4 ps in both modes, slew within 320 ps, clk_fast insertion 335.8 ps and
+skew at most 63.1 ps at SS, IR drop 2.26% on VDD, 59.8 mW. Its own targets:
+
+| Target | Limit | Release 1.4 | Source |
+|---|---|---|---|
+| Row site to each spare type | at most 20 µm | 19.74 µm (OAI21x1), 15.25 µm to any spare cell | spare check |
+| Revision ties to their gate | at most 5 µm | 0.22 to 1.40 µm | spare check |
+| Spare outputs loaded, inputs off their tie, flip-flops on a chain or clock | none | none | spare check |
+| Clusters, cells, area | plan: 45 to 60, 950 to 1,300, 115 to 155 µm² | 75, 1,650, 191.4 µm² | spare check |
+| Utilization | plan: about 55.5% | 55.7% | sign-off `placement` |
+| Cells moved, resized, removed | 0, 0, the replaced cones | 0, 0, 134 | sign-off `frozen`, `goals` |
+| Cells added, nets rerouted | goals 2,030 and 1,600 | 1,987 and 1,452 | sign-off `frozen`, `goals` |
+| Loss of a worst slack against release 1.2 | explained beyond 3 ps | at most 0.7 ps (FF hold) | sign-off `slack` |
+| Abstract | release 1.2's | equal to the byte | `rebuilt` |
+
 ## Rebuild
 
-`make signoff` rebuilds all three levels from the committed files: release 1.1
+`make signoff` rebuilds all four levels from the committed files: release 1.1
 into `build/orxeq/`, the ECO on its final database into `build/orxeq_eco1/`,
-and the grade beside them from its own copy of the sources into
-`build/orxeq_1200/`. It then runs the sign-off command on each, with the
-figures recorded, and the own checks on each database. `make` alone builds
-release 1.1's database and views as before, and its committed views still
-compare equal. `make eco1` builds the ECO, and `make grade` the grade, each
-applying its patches to a copy in its own `src/`. Run release-6 took 133
-minutes with `THREADS=14` on 15 cores, with CI beside it for its first 20
-minutes: release 1.1 reached its views after 56 minutes and the grade, built
-beside it, after 73; the ECO followed after 82; the three sign-off runs ended
-after 80, 101 and 100 minutes, and the own checks took the rest. The ECO's and the
-grade's stages run with their own thread counts (`ECO_THREADS`,
-`GRADE_THREADS`, 8 each), so that their routing repeats whatever release 1.1 is
-built with. Detailed routing peaks at about 11 GB of memory for release 1.1
-and 10 GB for the ECO and the grade.
+the spare-cell base on the ECO's into `build/orxeq_spare/`, and the grade
+beside them from its own copy of the sources into `build/orxeq_1200/`. It then
+runs the sign-off command on each, with the figures recorded, and the own
+checks on each database. `make` alone builds release 1.1's database and views
+as before. `make eco1` builds the ECO, `make spare` the spare-cell base and
+`make grade` the grade, each applying its patches to a copy in its own `src/`.
+Run release-7 took 243 minutes with `THREADS=14` on 15 cores, with CI beside it
+for its first 36 minutes and two extra sign-off runs (above) beside its last
+hour: release 1.1 reached its views after about 70 minutes, the ECO after
+about 100, and the spare level's flow took about 75 minutes, 40 of them in its
+first detailed routing. The ECO's, the spare level's and the grade's stages run
+with their own thread counts (`ECO_THREADS`, `SPARE_THREADS`, `GRADE_THREADS`,
+8 each), so that their routing repeats whatever release 1.1 is built with.
+Detailed routing peaks at about 11 GB of memory for release 1.1 and 10 GB for
+the other levels, and a sign-off run at about 10 GB: three sign-off runs beside
+a routing run and a fourth sign-off ran out of memory in release-7.
 
 ## Hand-off views
 
