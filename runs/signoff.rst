@@ -625,7 +625,12 @@ cluster's tie cell. Both were fixed (commits b8b7148 and 0a34c3a: the clock
 check counts such pins and leaves them out as sinks), the checkout took the two
 commits, and ``make spare-checks`` ran again on release-7's build. The clock
 check on the spare level gives clk_fast insertion 294.9 to 335.8 ps at SS and
-skew at most 63.1 ps, within 1.6 ps of release 1.2's.
+skew at most 63.1 ps, within 1.6 ps of release 1.2's. The rerun ended with
+``checks passed`` and ``spare checks passed``: four-state, scan shift through
+all 16 chains, clocks, SLVT 4.93% (release 1.2: 5.13%), the models within 2.9
+ps of flat timing, utilization 55.7% and the spare check. The spare level's
+release run passed its lock (2 items), record (19 of 19), committed views (12
+of 12, the spare map included), ``frozen`` (7 of 7) and faults (3 of 3).
 
 Functional checks per level (release-7):
 
@@ -669,7 +674,7 @@ build from the project's folder, the locked limits beside it, ended:
     SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
-    (orxeq_spare: the release run had not ended when this was written)
+    SIGNOFF PASS orxeq_spare: 32 passed; not applicable: antenna, levels
 
 The run of release 1.1 ran beside release-7's sign-off of three levels and was
 stopped once when memory ran out (above), then run again after them. CI

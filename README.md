@@ -102,7 +102,7 @@ ended:
     SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
-    (orxeq_spare: the release run had not ended when this was written)
+    SIGNOFF PASS orxeq_spare: 32 passed; not applicable: antenna, levels
 
 Their records are in `runs/signoff.rst` (Release-7) and `runs/spare.rst`. CI
 (`.ci/run`, which calls `make ci`) on a clean clone of commit 142cb2d with an
@@ -361,7 +361,8 @@ skew at most 63.1 ps at SS, IR drop 2.26% on VDD, 59.8 mW. Its own targets:
 | Revision ties to their gate | at most 5 µm | 0.22 to 1.40 µm | spare check |
 | Spare outputs loaded, inputs off their tie, flip-flops on a chain or clock | none | none | spare check |
 | Clusters, cells, area | plan: 45 to 60, 950 to 1,300, 115 to 155 µm² | 75, 1,650, 191.4 µm² | spare check |
-| Utilization | plan: about 55.5% | 55.7% | sign-off `placement` |
+| Utilization | plan: about 55.5% | 55.7% | own checks (floorplan) |
+| SLVT share | at most 28% | 4.93% (release 1.2: 5.13%) | own checks |
 | Cells moved, resized, removed | 0, 0, the replaced cones | 0, 0, 134 | sign-off `frozen`, `goals` |
 | Cells added, nets rerouted | goals 2,030 and 1,600 | 1,987 and 1,452 | sign-off `frozen`, `goals` |
 | Loss of a worst slack against release 1.2 | explained beyond 3 ps | at most 0.7 ps (FF hold) | sign-off `slack` |
