@@ -190,8 +190,8 @@ Registers
 
 Addresses are word addresses. Unlisted addresses and the bits outside the
 listed fields read 0 and ignore writes. Writes to unlisted addresses and to
-``ID``, ``SCALE`` and ``CONFIG`` are ignored. Revision 1 records each of these
-writes in ``CMD_REJECTED``, and revision 0 leaves no trace of them (see
+``ID``, ``SCALE`` and ``CONFIG`` are ignored. Revisions 1 and 2 record each of
+these writes in ``CMD_REJECTED``, and revision 0 leaves no trace of them (see
 Revisions below).
 "Static" registers can be written only while no estimate is running or pending
 (``ESTIMATE_BUSY`` and ``START_PENDING`` low). A write to a static register,
@@ -260,7 +260,7 @@ to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
      - ``CONFIG``
      - RO
      - MAC_LANES + 16 × revision
-     - 1:0 number of FIR lanes (``MAC_LANES``), 7:4 ``REVISION`` (0 or 1)
+     - 1:0 number of FIR lanes (``MAC_LANES``), 7:4 ``REVISION`` (0, 1 or 2)
    * - 0x0100 to 0x011F
      - ``TAP[k]``
      - RW
@@ -321,7 +321,8 @@ to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
      - ``CMD_REJECTED``
      - sticky
      - a command or write was ignored (in revision 0, not for writes to
-       ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address)
+       ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address, and in revisions 0
+       and 1, not for a ``CTRL`` write without a command bit)
    * - 14
      - ``START_DEFERRED``
      - sticky
@@ -339,8 +340,12 @@ Commands
 --------
 
 A ``CTRL`` write with more than one command bit set is ignored and sets
-``CMD_REJECTED``. A write with none of bits 2:0 set does nothing and sets no
-status bit, in both revisions.
+``CMD_REJECTED``. A write with none of bits 2:0 set is ignored as well. Revision
+2 sets ``CMD_REJECTED`` for it, and raises ``cfg_irq`` where that bit's enable is
+set, in the same clk_fast cycle as for a write with several command bits.
+Revisions 0 and 1 set no status bit for it. Bits 31:3 of a ``CTRL`` write are
+ignored in every revision, so a write with only those bits set counts as a
+write without a command bit.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +438,7 @@ Meeting requests
      - ignored, ``CMD_REJECTED``
    * - Write to ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address, at any
        time (an estimate running or pending included)
-     - ignored. Revision 1 sets ``CMD_REJECTED``, revision 0 sets nothing.
+     - ignored. Revisions 1 and 2 set ``CMD_REJECTED``, revision 0 sets nothing.
        A read of these addresses never sets a status bit.
    * - Rejected write after a ``STATUS`` write that clears ``CMD_REJECTED``
      - The port serves one transfer at a time, so the clear has taken effect
@@ -486,18 +491,18 @@ side never takes the undefined request of a clk_cfg side not yet reset.
      - dropped, not counted
    * - Write to ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address started
        during ``rst_fast_n``
-     - served as any transfer started then. In revision 1 it sets
+     - served as any transfer started then. In revisions 1 and 2 it sets
        ``CMD_REJECTED`` on the registers out of reset, so the bit reads 1
        afterwards.
    * - Such a write abandoned by ``rst_cfg_n``
      - its access may or may not have taken effect, so ``CMD_REJECTED`` may or
-       may not be set in revision 1
+       may not be set in revisions 1 and 2
 
 Revisions
 ---------
 
-Two revisions of the block exist. Both have the same ports, timing and register
-map, and differ only in the two points of the table.
+Three revisions of the block exist. They have the same ports, timing and
+register map, and differ only in the points of the table.
 
 .. list-table::
    :header-rows: 1
@@ -506,19 +511,31 @@ map, and differ only in the two points of the table.
      - Build
      - ``CONFIG`` bits 7:4
      - Write to ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address
+     - ``CTRL`` write with none of bits 2:0 set
    * - 0
      - release 1.1 (``orxeq``)
      - 0
      - ignored, no status bit and no interrupt
+     - ignored, no status bit and no interrupt
    * - 1
-     - release 1.2 (``orxeq_eco1``)
+     - releases 1.2 (``orxeq_eco1``) and 1.4 (``orxeq_spare``)
      - 1
      - ignored, sets ``CMD_REJECTED`` and raises ``cfg_irq`` where its enable
        is set
+     - ignored, no status bit and no interrupt
+   * - 2
+     - release 1.5 (``orxeq_eco2``)
+     - 2
+     - as revision 1
+     - ignored, sets ``CMD_REJECTED`` and raises ``cfg_irq`` where its enable
+       is set
 
-A ``CTRL`` write of 0 stays a silent no-op in revision 1, ``DROP_COUNT`` keeps its
-write-clear, reads keep no side effects, and the handshake's acknowledge timing is
-unchanged. Software tells the revisions apart by ``CONFIG`` bits 7:4.
+In every revision a ``CTRL`` write with one command bit keeps its outcome,
+``DROP_COUNT`` keeps its write-clear, reads have no side effects, and the
+handshake's acknowledge timing is the same. Revision 2 is made in metal and via
+layers only on release 1.4, whose spare cells and revision tie cells supply
+every gate and constant it needs. Software tells the revisions apart by
+``CONFIG`` bits 7:4.
 
 The 1,200 MHz grade (``orxeq_1200``, release 1.3) is revision 1 with an output
 register on the equalized stream. Its register map, commands and handshake are
