@@ -290,25 +290,35 @@ $(BUILD)/5_2_cts_tree.odb: $(BUILD)/5_1_scan.odb flow/cts.tcl flow/corners.tcl $
 	$(call stage,FLOW_CORNERS=slow STOP_AFTER_TREE=1 $(OPENROAD) flow/cts.tcl,5_2_cts_tree)
 
 # SIGN-OFF
-# The whole run: every stage of release 1.1 to GDS, the ECO on its result and the spare-cell
-# base on the ECO's, the 1,200 MHz grade beside them from its own copy of the sources, the
-# sign-off command on the four final databases with their figures recorded in runs/signoff.csv
-# (the command locks the file while it writes), and the project's own checks on each.
+# The whole run: every stage of release 1.1 to GDS, the ECO on its result, the spare-cell base
+# on the ECO's and the metal-only revision 2 on the base, the 1,200 MHz grade beside them from
+# its own copy of the sources, the sign-off command on the five final databases with their
+# figures recorded in runs/signoff.csv (the command locks the file while it writes), and the
+# project's own checks on each. At most SIGNOFF_SLOTS sign-off runs go side by side, since
+# run release-7 lost two of four to the out-of-memory killer beside the spare level's routing.
+SIGNOFF_SLOTS ?= 2
+SLOT = SIGNOFF_SLOTS=$(SIGNOFF_SLOTS) bash scripts/signoff_slot.sh
 .PHONY: signoff
 signoff:
-	@mkdir -p build; status=0; \
+	@mkdir -p build; rm -rf build/slots; status=0; \
+	bash scripts/memory_peak.sh build/memory_peak.txt $$$$ & \
 	$(MAKE) --no-print-directory grade-views > build/grade_build.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory $(BUILD)/6_final.gds views || status=1; \
-	signoff run signoff/orxeq.toml --record --out build/signoff_full > build/signoff_full.log 2>&1 & release=$$!; \
+	$(SLOT) signoff run signoff/orxeq.toml --record --out build/signoff_full > build/signoff_full.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco1 || status=1; \
-	{ $(MAKE) --no-print-directory spare-layout > build/spare_build.log 2>&1 && \
-	  $(SPARE_MAKE) views >> build/spare_build.log 2>&1 && \
-	  $(MAKE) --no-print-directory spare-map >> build/spare_build.log 2>&1 && \
-	  signoff run signoff/orxeq_spare.toml --record --out build/signoff_spare > build/signoff_spare.log 2>&1; } & spare=$$!; \
+	{ $(MAKE) --no-print-directory spare-layout > build/spare_build.log 2>&1 || exit 1; \
+	  { $(MAKE) --no-print-directory eco2-layout && $(ECO2_MAKE) views && \
+	    $(MAKE) --no-print-directory eco2-map eco2-mask-list && \
+	    $(SLOT) signoff run signoff/$(ECO2_NAME).toml --record --out build/signoff_eco2 > build/signoff_eco2.log 2>&1; \
+	  } > build/eco2_build.log 2>&1 & eco2=$$!; \
+	  { $(SPARE_MAKE) views && $(MAKE) --no-print-directory spare-map && \
+	    $(SLOT) signoff run signoff/orxeq_spare.toml --record --out build/signoff_spare > build/signoff_spare.log 2>&1; \
+	  } >> build/spare_build.log 2>&1; spare_status=$$?; \
+	  wait $$eco2 || exit 2; exit $$spare_status; } & spare=$$!; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
-	signoff run signoff/orxeq_eco1.toml --record --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
+	$(SLOT) signoff run signoff/orxeq_eco1.toml --record --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
 	wait $$grade || { status=1; tail -n 20 build/grade_build.log; }; \
-	signoff run signoff/orxeq_1200.toml --record --out build/signoff_1200 > build/signoff_1200.log 2>&1 & speed=$$!; \
+	$(SLOT) signoff run signoff/orxeq_1200.toml --record --out build/signoff_1200 > build/signoff_1200.log 2>&1 & speed=$$!; \
 	wait $$release || status=1; \
 	tail -n 40 build/signoff_full.log; \
 	$(MAKE) checks || status=1; \
@@ -318,9 +328,12 @@ signoff:
 	wait $$speed || status=1; \
 	tail -n 40 build/signoff_1200.log; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
-	wait $$spare || status=1; \
+	wait $$spare || { status=1; tail -n 20 build/spare_build.log build/eco2_build.log; }; \
 	tail -n 40 build/signoff_spare.log; \
 	$(MAKE) --no-print-directory spare-checks || status=1; \
+	tail -n 40 build/signoff_eco2.log; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	cat build/memory_peak.txt; \
 	exit $$status
 include flow/views.mk
 
@@ -647,3 +660,129 @@ spare-rehearsals: $(SPARE_BUILD)/6_final.odb
 	done; \
 	REHEARSAL_WORK=$(SPARE_REHEARSAL) THREADS=$(THREADS) bash tests/rehearsal/revision_metal.sh || status=1; \
 	exit $$status
+
+# METAL-ONLY ECO, REVISION 2
+# Revision 2 on release 1.4's final database, in metal and via layers only. The change is the
+# committed list eco/orxeq_eco2.list, applied to the routed database and routed on its changed
+# nets. Revision 2's sources are the spare level's with eco/orxeq_eco2.patch, and their
+# synthesis serves equiv only.
+ECO2_NAME = orxeq_eco2
+ECO2_BUILD = build/$(ECO2_NAME)
+ECO2_SRC = $(ECO2_BUILD)/src
+ECO2_LIST = eco/$(ECO2_NAME).list
+ECO2_START = $(SPARE_BUILD)/6_final.odb
+ECO2_THREADS ?= 8
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) RTL_FILES=$(ECO2_BUILD)/rtl_files.txt \
+	ROUTED=eco2_2_route THREADS=$(ECO2_THREADS)
+
+.PHONY: eco2 eco2-source eco2-layout eco2-views eco2-checks eco2-commit-views eco2-faults
+eco2-source: $(ECO2_SRC)/patched
+$(ECO2_SRC)/patched: $(SPARE_SRC)/patched eco/$(ECO2_NAME).patch
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(SPARE_SRC)/rtl $(SPARE_SRC)/tb $(SPARE_SRC)/tests $(SPARE_SRC)/flow $(SPARE_SRC)/design.json $(ECO2_SRC)
+	patch -p1 -d $(ECO2_SRC) < eco/$(ECO2_NAME).patch
+	sed 's#^$(SPARE_SRC)/#$(ECO2_SRC)/#' $(SPARE_BUILD)/rtl_files.txt > $(ECO2_BUILD)/rtl_files.txt
+	sed -i 's#"$(SPARE_SRC)/#"$(ECO2_SRC)/#' $(ECO2_SRC)/design.json
+	touch $@
+
+eco2: spare
+	$(MAKE) --no-print-directory eco2-layout
+
+# The level's own stages, once release 1.4 is built
+.PHONY: eco2-layout
+eco2-layout: $(ECO2_SRC)/patched
+	$(ECO2_MAKE) synth
+	$(ECO2_MAKE) $(ECO2_BUILD)/6_final.gds
+
+# The list's moves, with the incremental global route of the changed nets
+$(eval $(call inputs_of,eco2_1_metal,$(ECO2_START) $(ECO2_LIST) flow/metal_eco.tcl flow/platform.tcl))
+$(BUILD)/eco2_1_metal.odb: $(STAMPS)/eco2_1_metal
+	$(call stage,ECO_START=$(ECO2_START) ECO_LIST=$(ECO2_LIST) ECO_OUT=eco2_1_metal $(OPENROAD) flow/metal_eco.tcl,eco2_1_metal)
+
+# Routing starts only once equiv has passed on the changed database
+$(BUILD)/eco2_1_equiv.txt: $(BUILD)/eco2_1_metal.odb $(BUILD)/1_synth.v
+	signoff run signoff/$(ECO2_NAME).toml --only equiv -D stage=eco2_1_metal --out $(BUILD)/signoff_equiv \
+	  > $(BUILD)/logs/eco2_1_equiv.log 2>&1; grep -E '^(PASS|FAIL)  equiv|^SIGNOFF' $(BUILD)/logs/eco2_1_equiv.log > $@.new
+	@cat $@.new
+	@grep -q '^PASS  equiv' $@.new || { rm $@.new; echo "equiv does not pass on eco2_1_metal"; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/eco2_2_route.odb: $(BUILD)/eco2_1_equiv.txt flow/eco.tcl
+	$(call eco_route,eco2_1_metal,eco2_2_route)
+
+# Deliberate faults of revision 2's register port, each applied to a copy of its sources, must
+# fail the test written for its outcome
+eco2-faults: $(ECO2_SRC)/patched
+	SOURCE_DIR=$(ECO2_SRC) bash tests/faults/revision2/run.sh
+
+# The level keeps release 1.1's scan chains, and its own simulations need the models of the
+# spare and tie cells
+eco2-checks: eco2
+	@failed=""; \
+	$(ECO2_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt \
+	  SIGNOFF_SPEF=build/signoff_eco2/parasitics/CORNER.spef FOUR_STATE_BENCH=$(ECO2_SRC)/tests/four_state/four_state_tb.sv \
+	  FOUR_STATE_MODELS="$$(echo $(ECO2_SRC)/tests/unit/models/*.v)" || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco2-spare-check || failed="$$failed eco2-spare-check"; \
+	$(MAKE) --no-print-directory eco2-spare-fault || failed="$$failed eco2-spare-fault"; \
+	$(MAKE) --no-print-directory eco2-mask-list || failed="$$failed eco2-mask-list"; \
+	if [ -n "$$failed" ]; then echo "revision 2 checks failed:$$failed"; exit 1; fi; \
+	echo "revision 2 checks passed"
+
+# VIEWS, MAP AND MASK LIST
+eco2-views: eco2
+	$(ECO2_MAKE) views
+	$(MAKE) --no-print-directory eco2-map eco2-mask-list
+
+eco2-commit-views: eco2-views
+	$(ECO2_MAKE) commit-views COMMIT_DIR=views/$(ECO2_NAME)
+	cp $(ECO2_BUILD)/views/spare_map.txt $(ECO2_BUILD)/views/mask_list.txt views/$(ECO2_NAME)/
+
+# SPARE CHECK AND MAP OF REVISION 2
+ECO2_REVISION = 2
+ECO2_SPARE_CHECK = CHECK_CLUSTERS=$(SPARE_CLUSTERS) CHAIN_LIST=$(SPARE_CHAINS) CHECK_ECO_LIST=$(ECO2_LIST) $(SPARE_CHECK)
+.PHONY: eco2-spare-check eco2-map eco2-spare-fault
+eco2-spare-check:
+	CHECK_ODB=$(ECO2_BUILD)/6_final.odb CHECK_REVISION=$(ECO2_REVISION) $(ECO2_SPARE_CHECK)
+
+eco2-map: $(ECO2_BUILD)/views/spare_map.txt
+$(ECO2_BUILD)/views/spare_map.txt: $(ECO2_BUILD)/6_final.odb $(SPARE_CLUSTERS) $(ECO2_LIST) scripts/spare_map.tcl
+	@mkdir -p $(@D)
+	MAP_ODB=$(ECO2_BUILD)/6_final.odb MAP_FILE=$@ MAP_CLUSTERS=$(SPARE_CLUSTERS) MAP_ECO_LIST=$(ECO2_LIST) \
+	  MAP_REVISION=$(ECO2_REVISION) openroad -threads 1 -no_splash -exit scripts/spare_map.tcl
+
+# The check must fail on the level's database with revision 1 expected, and on a copy with a
+# spare output given a load that the list does not name
+eco2-spare-fault: $(ECO2_BUILD)/6_final.odb
+	@mkdir -p $(ECO2_BUILD)/faults
+	@if CHECK_ODB=$(ECO2_BUILD)/6_final.odb CHECK_REVISION=1 $(ECO2_SPARE_CHECK) > $(ECO2_BUILD)/faults/revision_1.log 2>&1; then \
+	  echo "FAIL eco2-spare-fault: the spare check passed with revision 1 expected"; exit 1; fi; \
+	grep -m 1 "^FAIL spare check: the ties give revision 2, not 1" $(ECO2_BUILD)/faults/revision_1.log || { \
+	  echo "FAIL eco2-spare-fault: no failing line on the revision"; tail -n 5 $(ECO2_BUILD)/faults/revision_1.log; exit 1; }
+	cp $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/faults/spare_unlisted_load.odb
+	FAULT_ODB=$(ECO2_BUILD)/faults/spare_unlisted_load.odb openroad -threads 1 -no_splash -exit tests/faults/spare_unlisted_load.tcl \
+	  > $(ECO2_BUILD)/faults/spare_unlisted_load_build.log 2>&1
+	@if CHECK_ODB=$(ECO2_BUILD)/faults/spare_unlisted_load.odb CHECK_REVISION=$(ECO2_REVISION) $(ECO2_SPARE_CHECK) \
+	    > $(ECO2_BUILD)/faults/spare_unlisted_load.log 2>&1; then \
+	  echo "FAIL eco2-spare-fault: the spare check passed with spare_unlisted_load"; exit 1; fi; \
+	grep -m 3 "^FAIL spare check: .*does not name spare.c20.u_buf" $(ECO2_BUILD)/faults/spare_unlisted_load.log || { \
+	  echo "FAIL eco2-spare-fault: no failing line naming spare.c20.u_buf"; tail -n 5 $(ECO2_BUILD)/faults/spare_unlisted_load.log; exit 1; }
+
+# SLACK OF THE NEW LOADS
+# Every endpoint in the fan-out of a net that the list moves a pin onto, timed on release 1.4's
+# and on the level's final database: setup and hold at SS and at FF, in each mode, one corner
+# and mode a session
+ECO2_SLACK = $(ECO2_BUILD)/reports/load_slack
+LOAD_SLACK_RUNS = $(foreach db,before after,$(foreach corner,slow fast,$(foreach mode,func shift,$(db)_$(corner)_$(mode))))
+.PHONY: eco2-load-slack
+eco2-load-slack: $(ECO2_BUILD)/reports/load_slack.rst
+$(ECO2_SLACK)/%.txt: $(ECO2_BUILD)/6_final.odb $(ECO2_LIST) scripts/load_slack.tcl
+	@mkdir -p $(@D)
+	@set -- $(subst _, ,$*); \
+	if [ $$1 = before ]; then build=$(SPARE_BUILD); else build=$(ECO2_BUILD); fi; \
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_CORNERS=$$2 SDC_FILE=constraints/$$3.sdc SLACK_ODB=$$build/6_final.odb \
+	  SLACK_SPEF=$$build/6_final.spef SLACK_LIST=$(ECO2_LIST) SLACK_FILE=$@ \
+	  openroad -threads 1 -no_splash -exit scripts/load_slack.tcl > $(ECO2_SLACK)/$*.log 2>&1 || { tail -n 5 $(ECO2_SLACK)/$*.log; exit 1; }
+$(ECO2_BUILD)/reports/load_slack.rst: $(addprefix $(ECO2_SLACK)/,$(addsuffix .txt,$(LOAD_SLACK_RUNS))) scripts/load_slack_table.py
+	python3 scripts/load_slack_table.py $(ECO2_SLACK) > $@
+	cat $@

@@ -280,3 +280,84 @@ with a failing case and fixed in the plan.
        the multiplexer; a script that measures the site distances.
      - The spare check on the final database, and its fault
        ``spare_cluster_removed``.
+
+Metal-only ECO, revision 2
+--------------------------
+
+The plan's section on revision 2 was reviewed against the requirements, release
+1.4's database, configuration and records, the revision 1 to 2 rehearsal on the
+spare-cell base, and the sign-off checks ``frozen``, ``equiv`` and ``goals``.
+MO1 to MO7 were each shown with a failing case and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO1
+     - Sign-off counts a tie cell only while it drives a load. Release 1.4
+       has 1,991 ``spare*`` cells and counts 1,987 added, and the rehearsal
+       counted 2 added and 2 removed with ``base_layers`` passing, so goals of
+       0 and ``placement`` without exceptions fail on the plan's own tie moves.
+     - serious
+     - Goals on cells added and removed at the ECO list's counts, the moved
+       ties under ``except`` by name with the reason, ``base_layers`` kept.
+     - The level's ``frozen`` and ``goals``, read against the list in the
+       run record.
+   * - MO2
+     - A resynthesis of revision 2 compared with the layout gives whole new
+       cones under names the layout lacks, not two to eight spare gates.
+     - serious
+     - The change is derived on release 1.4's final netlist by function, and
+       the resynthesis serves ``equiv`` only. The list gives its spare count
+       and the reason.
+     - ``equiv`` on the changed database before routing (``eco2_1_equiv``),
+       and the list's count (no spare gate) in the run record.
+   * - MO3
+     - Only the new path was budgeted. Every tapped net gains a load with no
+       repairer, and the worst FF hold path (+7.4 ps) lies in the same region
+       while the router moves untouched wires.
+     - serious
+     - Taps and spares chosen by the real cell positions, SS setup and FF
+       hold in both modes timed on the routed and extracted database, and a
+       second metal-only pass where anything moved.
+     - The table of every endpoint reached through a net that gained a load,
+       and the level's worst slacks against release 1.4's, in the run record.
+   * - MO4
+     - The four-state bench expects revision 1, and the spare check expects
+       revision 1 and fails the 20 µm rule beside every used spare.
+     - serious
+     - A four-state hunk in the patch. The spare check takes the expected
+       revision and the ECO list, requires the used spares to be exactly the
+       listed ones, and reports the sites that lost their spare of a type.
+     - ``make eco2-checks``, and ``make eco2-spare-fault`` (revision 1
+       expected, and a spare loaded that the list does not name).
+   * - MO5
+     - The base takes about 175 minutes to build before a list can be derived,
+       and a clean five-level ``make signoff`` about 250 minutes, which does
+       not fit a working session beside CI.
+     - serious
+     - ``nets_rerouted`` bounded from the list's changed nets with a margin,
+       the level built and committed first, and the clean release run started
+       on its own afterwards.
+     - The release run's start and end times and its memory peak in its run
+       record.
+   * - MO6
+     - The interface specification says that a ``CTRL`` write of 0 does
+       nothing in both revisions, and has no revision 2 row.
+     - minor
+     - Its Commands section and Revisions table changed before the RTL.
+     - The specification's revision 2 row, cited by the directed test.
+   * - MO7
+     - The top-level bench writes ``CTRL`` with 0 in several checks and then
+       expects no status bit. The directed and unit tests write 0 and
+       0xFFFFFFF8.
+     - minor
+     - Those checks, in the revision 2 patch, clear ``CMD_REJECTED`` or expect
+       it.
+     - The top-level bench passing on revision 2 at RTL and at gate level
+       (sign-off ``bench`` and ``gatesim`` of ``orxeq_eco2``).

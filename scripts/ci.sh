@@ -80,6 +80,18 @@ step spare_four_state make four-state BUILD=build/orxeq_spare RTL_FILES=build/or
 step spare_sources signoff_step signoff/orxeq_spare.toml --only lock,design,bench --out build/signoff_ci_spare
 step spare_check_faults make spare-check-faults
 
+# SIGN-OFF OF REVISION 2'S SOURCES
+# The spare level's sources with revision 2's patch, its deliberate faults, and the mask list's
+# fault on a layout of its own
+step eco2_source make eco2-source
+step eco2_unit_regs bash build/orxeq_eco2/src/tests/unit/regs/run.sh
+step eco2_directed bash build/orxeq_eco2/src/tests/directed/run.sh
+step eco2_four_state make four-state BUILD=build/orxeq_eco2 RTL_FILES=build/orxeq_eco2/rtl_files.txt \
+  FOUR_STATE_BENCH=build/orxeq_eco2/src/tests/four_state/four_state_tb.sv \
+  FOUR_STATE_MODELS="$(echo build/orxeq_eco2/src/tests/unit/models/*.v)"
+step eco2_faults make eco2-faults
+step eco2_sources signoff_step signoff/orxeq_eco2.toml --only lock,design,bench --out build/signoff_ci_eco2
+
 if wait $grade_pid; then
   passed=$((passed + 1))
   echo "PASS  grade flow through placement, signoff --early"

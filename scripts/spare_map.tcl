@@ -42,6 +42,49 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# USED SPARES
+# A spare named on a move line of a revision's ECO list, as the moved pin's instance or in a
+# pin: reference, is marked with that revision. A cluster tie is marked only when a pin from
+# outside its cluster moves onto it. Lists are given oldest first, and a spare keeps the
+# first revision that used it.
+set eco_lists [expr {[info exists ::env(MAP_ECO_LIST)] ? $::env(MAP_ECO_LIST) : ""}]
+set revisions [expr {[info exists ::env(MAP_REVISION)] ? $::env(MAP_REVISION) : ""}]
+if {[llength $eco_lists] != [llength $revisions]} {
+  puts "FAIL spare map: MAP_ECO_LIST names [llength $eco_lists] lists, MAP_REVISION [llength $revisions] revisions"
+  exit 1
+}
+set used [dict create]
+foreach eco_list $eco_lists revision $revisions {
+  if {![file exists $eco_list]} {
+    puts "FAIL spare map: no file $eco_list"
+    exit 1
+  }
+  set file [open $eco_list]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^move\s+(\S+)/[^/\s]+\s+(\S+)\s+(\S+)$} [string trim $line] -> moved from to]} {
+      puts "FAIL spare map: $eco_list has no move in the line: $line"
+      exit 1
+    }
+    set names [list $moved]
+    foreach reference [list $from $to] {
+      if {[regexp {^pin:(\S+)/[^/]+$} $reference -> name]} { lappend names $name }
+    }
+    set tie ""
+    if {[regexp {^net:spare\.(c\d+)\.tie_(hi|lo)$} $to -> cluster kind]} { set tie spare.$cluster.u_tie_$kind }
+    if {[regexp {^pin:(spare\.c\d+\.u_tie_(hi|lo))/} $to -> name]} { set tie $name }
+    foreach name $names {
+      if {[string match spare.* $name] && ![regexp {^spare\.c\d+\.u_tie_(hi|lo)$} $name] && ![dict exists $used $name]} {
+        dict set used $name $revision
+      }
+    }
+    if {$tie ne "" && ![string match [join [lrange [split $tie .] 0 1] .].* $moved] && ![dict exists $used $tie]} {
+      dict set used $tie $revision
+    }
+  }
+  close $file
+}
+
 # CLOCK SOURCES
 # A clock's tree starts at the net of the port or pin where the functional constraints create
 # it. For clk_div2 and clk_div4 that is the GCLK output of the divider's clock gate in u_clkrst.
@@ -134,7 +177,12 @@ puts $out "# the nearest pin of that net (its driver or a flip-flop CLK pin). An
 puts $out "# flip-flop CLK pins and reaches its clock's source through no clock gate other than the"
 puts $out "# divider that makes clk_div2 or clk_div4. In shift mode clk_scan runs on clk_fast's tree, so"
 puts $out "# the clk_fast leaf also serves clk_scan."
+if {[llength $eco_lists]} {
+  puts $out "# A cell that a metal-only revision uses is marked with that revision, as read from the ECO"
+  puts $out "# list [join [lmap eco_list $eco_lists { file tail $eco_list }] {, }]."
+}
 set missing 0
+set marked [dict create]
 foreach cluster $clusters {
   lassign $cluster name node_x node_y
   set lines {}
@@ -158,7 +206,12 @@ foreach cluster $clusters {
     set y1 [expr {max($y1, [$box yMax])}]
     dict set rows [$box yMin] 1
     lassign [$inst getLocation] x y
-    lappend lines [format "  cell %-22s %-20s %8s %8s" spare.$name.$cell [[$inst getMaster] getName] [um $x] [um $y]]
+    set line [format "  cell %-22s %-20s %8s %8s" spare.$name.$cell [[$inst getMaster] getName] [um $x] [um $y]]
+    if {[dict exists $used spare.$name.$cell]} {
+      append line "  revision [dict get $used spare.$name.$cell]"
+      dict set marked spare.$name.$cell 1
+    }
+    lappend lines $line
     if {[string match u_flop_* $cell]} { lappend flops [pin_place [$inst findITerm CLK]] }
   }
   if {$x0 eq ""} continue
@@ -211,7 +264,16 @@ foreach bit {4 5 6 7} {
 }
 close $out
 puts "spare map: [llength $clusters] clusters written to $map_file"
+if {[llength $eco_lists]} { puts "spare map: [dict size $marked] cells marked as used" }
+set unknown 0
+foreach name [dict keys $used] {
+  if {![dict exists $marked $name]} {
+    puts "FAIL spare map: the ECO lists name $name, which is in no cluster"
+    incr unknown
+  }
+}
 if {$missing} {
   puts "FAIL spare map: $missing cells missing"
   exit 1
 }
+if {$unknown} { exit 1 }
