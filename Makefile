@@ -770,19 +770,62 @@ eco2-spare-fault: $(ECO2_BUILD)/6_final.odb
 
 # SLACK OF THE NEW LOADS
 # Every endpoint in the fan-out of a net that the list moves a pin onto, timed on release 1.4's
-# and on the level's final database: setup and hold at SS and at FF, in each mode, one corner
-# and mode a session
+# and on the level's final database: setup and hold at SS and at FF, one corner a session. The
+# functional constraints time these paths; in shift every register takes its scan input.
 ECO2_SLACK = $(ECO2_BUILD)/reports/load_slack
-LOAD_SLACK_RUNS = $(foreach db,before after,$(foreach corner,slow fast,$(foreach mode,func shift,$(db)_$(corner)_$(mode))))
+LOAD_SLACK_RUNS = $(foreach db,before after,$(foreach corner,slow fast,$(db)_$(corner)_func))
 .PHONY: eco2-load-slack
 eco2-load-slack: $(ECO2_BUILD)/reports/load_slack.rst
-$(ECO2_SLACK)/%.txt: $(ECO2_BUILD)/6_final.odb $(ECO2_LIST) scripts/load_slack.tcl
+$(ECO2_SLACK)/after_%.txt: $(ECO2_BUILD)/6_final.odb $(ECO2_LIST) scripts/load_slack.tcl
 	@mkdir -p $(@D)
-	@set -- $(subst _, ,$*); \
-	if [ $$1 = before ]; then build=$(SPARE_BUILD); else build=$(ECO2_BUILD); fi; \
-	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_CORNERS=$$2 SDC_FILE=constraints/$$3.sdc SLACK_ODB=$$build/6_final.odb \
-	  SLACK_SPEF=$$build/6_final.spef SLACK_LIST=$(ECO2_LIST) SLACK_FILE=$@ \
-	  openroad -threads 1 -no_splash -exit scripts/load_slack.tcl > $(ECO2_SLACK)/$*.log 2>&1 || { tail -n 5 $(ECO2_SLACK)/$*.log; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_CORNERS=$(word 1,$(subst _, ,$*)) SDC_FILE=constraints/func.sdc \
+	  SLACK_ODB=$(ECO2_BUILD)/6_final.odb SLACK_SPEF=$(ECO2_BUILD)/6_final.spef SLACK_LIST=$(ECO2_LIST) SLACK_FILE=$@ \
+	  openroad -threads 1 -no_splash -exit scripts/load_slack.tcl > $(ECO2_SLACK)/after_$*.log 2>&1 \
+	  || { tail -n 5 $(ECO2_SLACK)/after_$*.log; exit 1; }
+$(ECO2_SLACK)/before_%.txt: $(ECO2_SLACK)/after_%.txt $(SPARE_BUILD)/6_final.odb scripts/load_slack.tcl
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_CORNERS=$(word 1,$(subst _, ,$*)) SDC_FILE=constraints/func.sdc \
+	  SLACK_ODB=$(SPARE_BUILD)/6_final.odb SLACK_SPEF=$(SPARE_BUILD)/6_final.spef SLACK_ENDPOINTS=$< SLACK_FILE=$@ \
+	  openroad -threads 1 -no_splash -exit scripts/load_slack.tcl > $(ECO2_SLACK)/before_$*.log 2>&1 \
+	  || { tail -n 5 $(ECO2_SLACK)/before_$*.log; exit 1; }
 $(ECO2_BUILD)/reports/load_slack.rst: $(addprefix $(ECO2_SLACK)/,$(addsuffix .txt,$(LOAD_SLACK_RUNS))) scripts/load_slack_table.py
 	python3 scripts/load_slack_table.py $(ECO2_SLACK) > $@
 	cat $@
+
+# MASK LIST OF REVISION 2
+# Every GDS layer in which the level differs from release 1.4, both flattened and compared by
+# XOR. A base layer that differs, or a layer that the platform does not name, fails the list.
+# The target always runs, so that a failing list keeps its table.
+.PHONY: eco2-mask-list eco2-mask-fault
+eco2-mask-list: $(SPARE_BUILD)/6_final.gds $(ECO2_BUILD)/6_final.gds
+	@mkdir -p $(ECO2_BUILD)/views
+	python3 scripts/mask_list.py --threads $(THREADS) $^ $(ECO2_BUILD)/views/mask_list.txt
+
+# The list must pass on a layout against itself and fail on a copy with one inverter moved by
+# a site. The layout is release 1.1's scan-stitched placement, which CI builds, streamed to GDS.
+MASK_CI = build/mask_ci
+eco2-mask-fault: $(START_BUILD)/5_1_scan.odb
+	@mkdir -p $(MASK_CI)
+	echo "read_db $<; write_def $(MASK_CI)/placed.def" | openroad -threads 1 -no_splash -exit /dev/stdin \
+	  > $(MASK_CI)/def.log 2>&1
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(MASK_CI)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(MASK_CI)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=orxeq -rd in_def=$(MASK_CI)/placed.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(MASK_CI)/placed.gds -rd tech_file=$(MASK_CI)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(MASK_CI)/gds.log 2>&1
+	python3 scripts/mask_list.py --threads $(THREADS) $(MASK_CI)/placed.gds $(MASK_CI)/placed.gds $(MASK_CI)/same.txt \
+	  > $(MASK_CI)/same.log 2>&1 || { tail -n 5 $(MASK_CI)/same.log; exit 1; }
+	python3 tests/faults/mask_cell_moved.py $(MASK_CI)/placed.gds $(MASK_CI)/mask_cell_moved.gds
+	@if python3 scripts/mask_list.py --threads $(THREADS) $(MASK_CI)/placed.gds $(MASK_CI)/mask_cell_moved.gds \
+	    $(MASK_CI)/mask_cell_moved.txt > $(MASK_CI)/mask_cell_moved.log 2>&1; then \
+	  echo "FAIL eco2-mask-fault: the mask list passed with mask_cell_moved"; exit 1; fi; \
+	grep -m 1 "^FAIL mask list: .*base layers differ: .*Active drawing" $(MASK_CI)/mask_cell_moved.log || { \
+	  echo "FAIL eco2-mask-fault: no failing line naming the active layer"; tail -n 5 $(MASK_CI)/mask_cell_moved.log; exit 1; }
+	@echo "mask list fault caught"
+
+# The list's changed nets in red and the cells whose pins it moves in yellow, on the level's
+# final database
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_BUILD)/6_final.odb scripts/eco_picture.tcl
+	PICTURE_ODB=$(ECO2_BUILD)/6_final.odb PICTURE_LIST=$(ECO2_LIST) PICTURE_PNG=$(ECO2_BUILD)/reports/changes.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/eco_picture.tcl
+	convert $(ECO2_BUILD)/reports/changes.png -colors 32 doc/images/orxeq_eco2_changes.png

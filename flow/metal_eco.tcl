@@ -81,6 +81,18 @@ foreach move $moves {
 }
 set changed [lsort -unique $changed]
 
+# A net that the moves leave without any pin is removed
+set removed 0
+foreach name $changed {
+  set net [$block findNet $name]
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+set changed [lmap name $changed { expr {[$block findNet $name] eq "NULL" ? [continue] : $name} }]
+
 if {[llength [$block getInsts]] != $cells_before} { error "the list changed the number of cells" }
 
 # WIRES OF THE CHANGED NETS
@@ -92,7 +104,7 @@ foreach name $changed {
     incr destroyed
   }
 }
-puts "metal eco: [llength $moves] moves, [llength $changed] nets changed, $destroyed wires destroyed, $new_nets nets made"
+puts "metal eco: [llength $moves] moves, [llength $changed] nets changed, $destroyed wires destroyed, $new_nets nets made, $removed removed"
 global_route -end_incremental -congestion_report_file $out/reports/${result}_congestion.rpt
 
 set file [open $out/$result.nets w]

@@ -91,6 +91,7 @@ step eco2_four_state make four-state BUILD=build/orxeq_eco2 RTL_FILES=build/orxe
   FOUR_STATE_MODELS="$(echo build/orxeq_eco2/src/tests/unit/models/*.v)"
 step eco2_faults make eco2-faults
 step eco2_sources signoff_step signoff/orxeq_eco2.toml --only lock,design,bench --out build/signoff_ci_eco2
+step eco2_mask_fault make eco2-mask-fault
 
 if wait $grade_pid; then
   passed=$((passed + 1))

@@ -8,60 +8,73 @@ read_constraints
 read_spef $::env(SLACK_SPEF)
 
 # ENDPOINTS
-# Every timing endpoint in the fan-out of each net that the list moves a pin onto. A net of a
-# tie cell carries a constant, and a pin without a net (a tie not yet used) reaches none.
-set list [open $::env(SLACK_LIST)]
-set nets {}
-foreach line [split [read $list] \n] {
-  if {[lindex $line 0] ne "move"} continue
-  set to [lindex $line 3]
-  set block [ord::get_db_block]
-  if {[regexp {^net:(.+)$} $to -> name]} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "no net $name" }
-    lappend nets $net
-  } elseif {[regexp {^pin:(.+)/([^/]+)$} $to -> inst_name pin]} {
-    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-    if {$net ne "NULL"} { lappend nets $net }
-  }
-}
-close $list
-# The walk goes from each load to its cell's outputs, and stops at register, clock gate and
-# macro inputs and at output ports
+# Every timing endpoint in the fan-out of each net that the list moves a pin onto. The nets of
+# the list are those of the changed database, so the start database is timed at the endpoints
+# that a session on the changed one wrote (SLACK_ENDPOINTS).
 proc endpoint_cell {inst} {
   set master [$inst getMaster]
   expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|ASYNC|DHL|DLL)} [$master getName]]}
 }
 
 set endpoints {}
-foreach start $nets {
-  set name [$start getName]
-  set queue [list $start]
-  set seen [dict create $name 1]
-  while {[llength $queue]} {
-    set queue [lassign $queue db_net]
-    foreach bterm [$db_net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { dict set endpoints [$bterm getName] $name }
+if {[info exists ::env(SLACK_ENDPOINTS)]} {
+  set list [open $::env(SLACK_ENDPOINTS)]
+  foreach line [split [string trim [read $list]] \n] {
+    lassign [split $line " "] name net
+    dict set endpoints $name $net
+  }
+  close $list
+} else {
+  set block [ord::get_db_block]
+  set list [open $::env(SLACK_LIST)]
+  set nets {}
+  foreach line [split [read $list] \n] {
+    if {[lindex $line 0] ne "move"} continue
+    set to [lindex $line 3]
+    if {[regexp {^net:(.+)$} $to -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "no net $name" }
+      lappend nets $net
+    } elseif {[regexp {^pin:(.+)/([^/]+)$} $to -> inst_name pin]} {
+      set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+      if {$net eq "NULL"} { error "no net on $inst_name/$pin" }
+      lappend nets $net
     }
-    foreach iterm [$db_net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[endpoint_cell $inst]} {
-        dict set endpoints [$inst getName]/[[$iterm getMTerm] getName] $name
-        continue
+  }
+  close $list
+
+  # The walk goes from each load to its cell's outputs, and stops at register, clock gate and
+  # macro inputs and at output ports
+  foreach start $nets {
+    set name [$start getName]
+    set queue [list $start]
+    set seen [dict create $name 1]
+    while {[llength $queue]} {
+      set queue [lassign $queue db_net]
+      foreach bterm [$db_net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { dict set endpoints [$bterm getName] $name }
       }
-      foreach output [$inst getITerms] {
-        set next [$output getNet]
-        if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $seen [$next getName]]} continue
-        dict set seen [$next getName] 1
-        lappend queue $next
+      foreach iterm [$db_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[endpoint_cell $inst]} {
+          dict set endpoints [$inst getName]/[[$iterm getMTerm] getName] $name
+          continue
+        }
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $seen [$next getName]]} continue
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
       }
     }
   }
 }
 
 # SLACK
-# One line per endpoint: its net, then the worst setup and hold slack in ps, a dash for none
+# One line per endpoint, by its database name: its net, then the worst setup and hold slack in
+# ps, a dash for none
 proc worst {name side} {
   set object [get_pins -quiet $name]
   if {![llength $object]} { set object [get_ports $name] }
@@ -72,7 +85,7 @@ proc worst {name side} {
 
 set file [open $::env(SLACK_FILE) w]
 foreach pin [lsort [dict keys $endpoints]] {
-  puts $file "[string map {\\ ""} $pin] [dict get $endpoints $pin] [worst $pin max] [worst $pin min]"
+  puts $file "$pin [dict get $endpoints $pin] [worst $pin max] [worst $pin min]"
 }
 close $file
-puts "[dict size $endpoints] endpoints of [llength $nets] nets written to $::env(SLACK_FILE)"
+puts "[dict size $endpoints] endpoints written to $::env(SLACK_FILE)"

@@ -6,11 +6,10 @@ folder = sys.argv[1]
 # COLUMNS
 # name, corner, mode, field (0 setup, 1 hold)
 COLUMNS = [
-    ("Setup SS, func", "slow", "func", 0),
-    ("Hold SS, func", "slow", "func", 1),
-    ("Hold FF, func", "fast", "func", 1),
-    ("Setup SS, shift", "slow", "shift", 0),
-    ("Hold FF, shift", "fast", "shift", 1),
+    ("Setup SS", "slow", "func", 0),
+    ("Hold SS", "slow", "func", 1),
+    ("Setup FF", "fast", "func", 0),
+    ("Hold FF", "fast", "func", 1),
 ]
 
 
@@ -22,15 +21,14 @@ def read(name):
             fields = line.split()
             if len(fields) != 4:
                 sys.exit(f"{path} line {number} is not 'endpoint net setup hold': {line.strip()}")
-            rows[fields[0]] = (fields[1], fields[2], fields[3])
+            rows[fields[0].replace(chr(92), "")] = (fields[1], fields[2], fields[3])
     return rows
 
 
 tables = {}
 for side in ("before", "after"):
     for corner in ("slow", "fast"):
-        for mode in ("func", "shift"):
-            tables[(side, corner, mode)] = read(f"{side}_{corner}_{mode}")
+        tables[(side, corner, "func")] = read(f"{side}_{corner}_func")
 
 endpoints = sorted(set().union(*(set(table) for table in tables.values())))
 if not endpoints:
