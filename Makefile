@@ -829,3 +829,10 @@ eco2-picture: $(ECO2_BUILD)/6_final.odb scripts/eco_picture.tcl
 	PICTURE_ODB=$(ECO2_BUILD)/6_final.odb PICTURE_LIST=$(ECO2_LIST) PICTURE_PNG=$(ECO2_BUILD)/reports/changes.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/eco_picture.tcl
 	convert $(ECO2_BUILD)/reports/changes.png -colors 32 doc/images/orxeq_eco2_changes.png
+
+# The nets of release 1.4's final netlist that carry the set term's parts, found by function,
+# and the list's moved input checked against revision 2's term
+.PHONY: eco2-find
+eco2-find: $(SPARE_BUILD)/6_final.v $(ECO2_LIST) scripts/find_nets.py
+	@mkdir -p $(ECO2_BUILD)/reports
+	python3 scripts/find_nets.py $(SPARE_BUILD)/6_final.v $(ECO2_LIST) $(ECO_LIBERTY) | tee $(ECO2_BUILD)/reports/eco2_nets.txt

@@ -304,10 +304,14 @@ MO1 to MO7 were each shown with a failing case and fixed in the plan.
        counted 2 added and 2 removed with ``base_layers`` passing, so goals of
        0 and ``placement`` without exceptions fail on the plan's own tie moves.
      - serious
-     - Goals on cells added and removed at the ECO list's counts, the moved
-       ties under ``except`` by name with the reason, ``base_layers`` kept.
-     - The level's ``frozen`` and ``goals``, read against the list in the
-       run record.
+     - Goals on cells added and removed at the ECO list's counts and
+       ``base_layers`` kept. The plan's ``except`` for the moved ties was
+       dropped: ``placement`` reads every cell, connected or not, and finds
+       none moved or removed, and ``frozen`` fails on an ``except`` name that
+       matches no change.
+     - The level's ``frozen`` (7 of 7, ``placement`` and ``base_layers`` 0
+       changes) and ``goals`` (2 added, 2 removed, the four ties), read
+       against the list in the run record.
    * - MO2
      - A resynthesis of revision 2 compared with the layout gives whole new
        cones under names the layout lacks, not two to eight spare gates.

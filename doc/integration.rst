@@ -595,3 +595,29 @@ read logic. Each has a ``TIEHIx1`` (``spare_rev_hi<b>``) and a ``TIELOx1``
 (``spare_rev_lo<b>``) within 5 µm, and its input is on the tie that gives
 revision 1 (bit 4 high). The next revision number is a change of the input
 wire of each bit that differs, in metal.
+
+Revision 2 (release 1.5)
+------------------------
+
+Release 1.5 is revision 2 of the block, ``orxeq_eco2``, made in metal and via
+layers only on release 1.4's final database. A ``CTRL`` write without a command
+bit now sets ``CMD_REJECTED`` and raises ``cfg_irq`` where that bit's enable is
+set, and ``CONFIG`` bits 7:4 read 2 (ORXEQ interface specification, Commands and
+Revisions). Software that polls ``CMD_REJECTED`` after a command sees the
+mistyped one, and software that tells the revisions apart reads ``CONFIG``.
+Nothing else changes at the ports or registers.
+
+Every cell of release 1.4, fill included, keeps its master and place, so a
+revision 2 wafer takes release 1.4's base-layer masks. The masks that differ
+are the metal and via layers that ``views/orxeq_eco2/mask_list.txt`` names,
+written by ``scripts/mask_list.py`` from both releases' GDS, flattened and
+compared layer by layer. The change is the list ``eco/orxeq_eco2.list``: one
+input of the first rejected term moves to a net that already carries
+``write & select_ctrl & command_single``, and the revision ties of bits 4 and 5
+swap. No spare gate is used, so every cluster of the spare map stays free for
+the next fix. ``views/orxeq_eco2/spare_map.txt`` is the map to use from now on.
+
+The abstract is equal to release 1.4's to the byte. The timing models are
+rebuilt from the level's database and committed in ``views/orxeq_eco2/``. The
+clock latencies, scan chains, keep-out and power grid given above hold for
+revision 2.

@@ -406,6 +406,74 @@ grid generated for that database. It has no revision cells, so the check runs
 there with ``CHECK_REVISION=0``, which it prints, and the revision items are
 judged on the level's own database only.
 
+Revision 2
+----------
+
+Revision 2 (``orxeq_eco2``) changes one term of the register port, so its tests
+are the spare level's with ``eco/orxeq_eco2.patch``, which changes the four
+benches that write ``CTRL`` without a command bit or read ``CONFIG``. The
+top-level bench's checks that wrote 0 to ``CTRL`` and then expected no status
+bit now expect ``CMD_REJECTED`` and clear it. New checks, each in an existing
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - ``CTRL`` writes of 0 and of bits 31:3 alone set ``CMD_REJECTED`` alone,
+       idle, while an estimate runs and with a ``START`` pending, and ``CTRL``
+       still reads 0
+     - bench runs commands and regs, directed test, register unit test
+   * - ``cfg_irq`` rises after such a write with the bit's enable set, and not
+       without it
+     - bench run regs, directed test, register unit test
+   * - The bit is set in the same cycle as for a write with two command bits:
+       at the same clk_cfg edge in the bench, launched at each quarter of the
+       clk_fast period, and in the same clk_fast cycle in the unit test
+     - bench run regs, register unit test
+   * - Such writes raced with a gap abort (offsets -1 to +1) and with the
+       frame's last handshake set both status bits
+     - bench runs regs and tone
+   * - One command bit with bits 31:3 set keeps its outcome (``LOAD_TAPS``,
+       ``FIR_START``, ``START``), and two command bits with bits 31:3 are
+       rejected
+     - bench run commands
+   * - ``CONFIG`` reads 2 in bits 7:4
+     - bench runs (lanes 1 to 3), directed test, unit test and four-state run
+       (exact value)
+
+The top-level bench sees ``STATUS`` only through a later transfer and
+``cfg_irq`` through a two-stage clk_cfg synchronizer, so it cannot tell a set
+one to five clk_fast cycles late from an on-time one. Only the register unit
+test, which reads the port's internal status, checks the exact clk_fast cycle.
+
+``make eco2-faults`` (``tests/faults/revision2/run.sh``, in CI) applies each
+deliberate fault to a copy of revision 2's sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``empty_command_not_rejected``: the ``command != 3'b000`` factor back in
+       the first rejected term (revision 1's term)
+     - bench run commands: ``CTRL write of 0: CMD_REJECTED not set``
+   * - ``revision_on_old_tie``: ``REVISION`` back to 1, the revision bits on
+       their old ties
+     - bench run regs: ``CONFIG: read 0x00000012, expected lanes 1 to 3 and
+       REVISION 2``
+
+On the level's layout, sign-off has three faults of its own. The ECO list
+without its move of ``eco1_cell_30/C``, applied by the flow's own script to
+release 1.4's database, fails ``equiv``. The list without its revision tie
+moves fails ``gatesim``, the bench's ``CONFIG`` check on the final netlist. A
+spare output given a load that the list does not name fails the spare check.
+``make eco2-spare-fault`` also runs the spare check with revision 1 expected,
+which must fail. The mask list (``scripts/mask_list.py``) fails on a GDS with
+one inverter moved by a site (``make eco2-mask-fault``, in CI, on release 1.1's
+placement streamed to GDS).
+
 Known weaknesses
 ----------------
 
@@ -416,3 +484,9 @@ Known weaknesses
   run.
 - The DROP_COUNT write rule is checked as a bound, since a write over the
   asynchronous port lands at a cycle the bench cannot fix.
+- The top-level bench checks revision 2's new ``CMD_REJECTED`` term to clk_cfg
+  resolution only; the exact clk_fast cycle rests on the register unit test.
+- With Verilator's random initial state and seed 3
+  (``+verilator+seed+3 +verilator+rand+reset+2``), the bench stops at 444 ps
+  on the assertion of ``rtl/orxeq_capture.sv`` line 254, before reset has
+  acted. Release 1.4's bench does the same, and it was not looked into.

@@ -293,3 +293,39 @@ routing stages.
      - 0
      - 7,735.0 (cell area, sign-off)
      - :doc:`spare`
+   * - release-7
+     - commit f7b0856, one ``make signoff THREADS=14`` from a clean checkout,
+       four levels
+     - whole sign-off run of all four: SIGNOFF PASS release 1.1, the ECO, the
+       grade and the spare-cell base (two runs repeated after the
+       out-of-memory killer); own checks passed on all four; the first three
+       databases equal to the byte to release-6's, the spare level's to run
+       spare-3's
+     - +12.3, +12.1, +5.3 and +13.1 (clk_fast, SS, sign-off)
+     - 0
+     - +8.3, +8.1, +5.3 and +7.4 (FF, sign-off)
+     - 0
+     - 0
+     - 7,519.8, 7,528.8, 7,702.9 and 7,735.0 (cell area, sign-off)
+     - :doc:`signoff`
+   * - eco2-0
+     - revision 2's list of three moves, on release-7's spare level
+     - routed and final stage; not signed off, since the two ties that the
+       moves left stayed on nets without loads
+     - +11.4 (clk_fast, SS, flow's own timing)
+     - 0
+     - +7.4 func FF (flow's own timing)
+     - not run
+     - 0
+     - not run
+     - :doc:`eco2`
+   * - eco2-1
+     - commit c6c89b9's list of five moves and flow, on release-7's spare level
+     - routed; whole sign-off run of the level
+     - +13.1 (clk_fast, SS, sign-off)
+     - 0
+     - +7.4 func and shift FF (sign-off)
+     - not run
+     - 0
+     - 7,735.0 (cell area, sign-off)
+     - :doc:`eco2`

@@ -50,6 +50,23 @@ orxeq_eco1,setup_slack_ns,0.012072
 orxeq_eco1,synth_cells,47676
 orxeq_eco1,timed_endpoints,38634
 orxeq_eco1,wire_length_um,475753
+orxeq_eco2,bench_estimate_div4_cycles,18847
+orxeq_eco2,bench_mac_lanes,2
+orxeq_eco2,bench_output_interval_cycles,16
+orxeq_eco2,cell_area_um2,7735.01
+orxeq_eco2,core_area_um2,24253.7
+orxeq_eco2,die_area_um2,25655.2
+orxeq_eco2,excepted_endpoints,184
+orxeq_eco2,exceptions,12
+orxeq_eco2,hold_slack_ns,0.007384
+orxeq_eco2,max_delays_ns,0.888889
+orxeq_eco2,output_rate,32
+orxeq_eco2,period_ns,0.888889
+orxeq_eco2,power_mw,59.7654
+orxeq_eco2,setup_slack_ns,0.013123
+orxeq_eco2,synth_cells,49578
+orxeq_eco2,timed_endpoints,38634
+orxeq_eco2,wire_length_um,481396
 orxeq_spare,bench_estimate_div4_cycles,18847
 orxeq_spare,bench_mac_lanes,2
 orxeq_spare,bench_output_interval_cycles,16

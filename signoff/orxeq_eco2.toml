@@ -25,8 +25,8 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "build/orxeq_spare/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-except = ["spare_rev_hi4", "spare_rev_lo4", "spare_rev_hi5", "spare_rev_lo5"]
-reason = "the revision ties of CONFIG bits 4 and 5, which eco/orxeq_eco2.list moves: a tie is counted as a cell only while it drives a load, so the two that gain their bit's gate count as added and the two that lose it as removed, each in its place (base_layers)"
+# No exception: every cell stays in its place, so placement sees no change. Run eco2-1 named the
+# four revision ties here, and frozen failed on names that match no change.
 
 # COMMITTED VIEWS
 [[rebuilt]]
@@ -46,9 +46,10 @@ committed = "views/orxeq_eco2/mask_list.txt"
 built = "$build/views/mask_list.txt"
 
 # ECO TARGETS
-# The list moves three pins: two ties gain a load and two lose theirs, and no spare gate is
-# used. Its moves change six nets (eco1_net_9, eco1_net_12 and four tie nets), and the bound
-# leaves as many again for neighbours that the router moves.
+# The list moves five pins and uses no spare gate. A tie is counted as a cell only while it
+# drives a load, so the two ties that take their bit's gate count as added and the two that
+# leave it as removed. Its moves change six nets (eco1_net_9, eco1_net_12, two new tie nets and
+# two removed ones), and the bound leaves as many again for neighbours that the router moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -87,7 +88,7 @@ needs = ["build/orxeq_spare/6_final.odb"]
 
 [[fault]]
 name = "spare_unlisted_load"
-build = "openroad -threads 1 -no_splash -exit tests/faults/spare_unlisted_load.tcl"
+build = "env FAULT_ODB=build/orxeq_eco2/6_final.odb openroad -threads 1 -no_splash -exit tests/faults/spare_unlisted_load.tcl"
 command = "make eco2-spare-check"
-says = "FAIL spare check"
+says = "FAIL spare check: spare output spare.c20.u_buf/Y drives"
 needs = ["build/orxeq_eco2/6_final.odb", "build/orxeq/reports/scan_chains.txt"]

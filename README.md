@@ -8,6 +8,14 @@ recursion in FP32, and filters the captured observation with those taps for the
 EVM and ACLR metrics block. It is one flat ASAP7 level of about 50,000 placed
 cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
+Release 1.5 is revision 2, `orxeq_eco2`, made in metal and via layers only on
+release 1.4's final database: a `CTRL` write without a command bit now sets
+`CMD_REJECTED` (and raises `cfg_irq` where its enable is set), and `CONFIG`
+bits 7:4 read 2. Every cell of release 1.4, fill included, keeps its master and
+place, so release 1.4's base-layer masks serve, and seven metal and via masks
+change. The change is five pin moves of a committed list, and no spare gate is
+needed (`runs/eco2.rst`).
+
 Release 1.4 adds the spare-cell base `orxeq_spare`: revision 1 at 1,125 MHz,
 as in release 1.2, with 75 clusters of unused cells over the standard-cell area
 and the revision number read from tie cells of its own, built on release 1.2's
@@ -42,6 +50,14 @@ on the grey of release 1.2's cells and fill. The 75 clusters lie in rows about
 20 µm apart. Those in the capture channel and beside the spectral macros
 spread over more rows, and the revision cones, their buffers and the revision
 cells are the scattered red along the south edge.
+
+![Revision 2's changes](doc/images/orxeq_eco2_changes.png)
+
+Revision 2's changes on the level's final database, run eco2-1
+(`make eco2-picture`): the nets that gained a pin are red, the cells whose
+pins moved yellow. `eco1_cell_30`, the OR3 of the first rejected term, takes
+its third input from `eco1_net_9`, and the revision gates of bits 4 and 5 move
+to their other ties, 0.4 to 1.6 µm away.
 
 ## Status
 
@@ -108,6 +124,42 @@ Their records are in `runs/signoff.rst` (Release-7) and `runs/spare.rst`. CI
 (`.ci/run`, which calls `make ci`) on a clean clone of commit 142cb2d with an
 empty `HOME`, run beside release-7, gave 32 passed, 0 failed in 36 minutes; the
 six spare-level steps took 4.3 minutes of it.
+
+### What changed in release 1.5
+
+Revision 2 makes the last silent write visible: a `CTRL` write without a
+command bit is rejected like the other ignored writes (ORXEQ interface
+specification, Commands and Revisions). It is a fix of the kind release 1.4
+was built for, made in metal on a base already in production
+(`doc/integration.rst`, Revision 2; `runs/eco2.rst`).
+
+- The interface specification gained revision 2 first. `eco/orxeq_eco2.patch`,
+  applied after revision 1's and the spare-base patch, drops the first rejected
+  term's `command != 3'b000` factor, sets `REVISION` to 2, and changes the four
+  benches that write `CTRL` with 0 or read `CONFIG`. New checks cover the
+  write of 0 and of bits 31:3 alone (idle, during an estimate, with a `START`
+  pending, raced with a gap and a frame end), `cfg_irq` with and without the
+  enable, the cycle against a write with two command bits, single commands
+  with bits 31:3 set, and `CONFIG`. `make eco2-faults` (in CI) shows each
+  failing on its fault.
+- The change was derived on release 1.4's final netlist by function
+  (`make eco2-find`): `eco1_cell_30`, release 1.2's OR3 of the term, takes
+  `eco1_net_9` (`write & select_ctrl & command_single`) on its third input in
+  place of the MAJ net, which makes it revision 2's term without a gate. The
+  revision ties of bits 4 and 5 swap, and the ties they leave go on no net.
+  The five moves are the committed list `eco/orxeq_eco2.list`.
+- `flow/metal_eco.tcl` applies the list to release 1.4's final database with
+  the incremental global route, `equiv` passes on that database before any
+  detailed routing, and the router then routes the four nets without wires
+  and keeps every other wire. No cell is added, removed, moved or resized, and
+  no repair runs.
+- The spare check takes the expected revision and the ECO list, and the spare
+  map marks used spares with their revision. `scripts/mask_list.py` compares
+  both releases' GDS, flattened, layer by layer, and fails if a base layer
+  differs (M1, M2, M3, M4, V1, V2 and V3 differ).
+- `make signoff` builds and signs off all five levels, with at most two
+  sign-off runs side by side (`SIGNOFF_SLOTS`) and the peak memory in use
+  written to `build/memory_peak.txt`.
 
 ### What changed in release 1.4
 
@@ -257,9 +309,11 @@ in both modes at every corner, on all three levels; the hand-off views with
 shift-mode and min models and their check against flat timing; the
 integration notes (`doc/integration.rst`); a directed test written from the
 interface specification (`tests/directed/`); the functional ECO of revision 1
-and tests of all its specified outcomes; the 1,200 MHz grade; and the
-spare-cell base with its spare check, spare map and the two metal-only
-rehearsals (`runs/spare.rst`).
+and tests of all its specified outcomes; the 1,200 MHz grade; the spare-cell
+base with its spare check, spare map and the two metal-only rehearsals
+(`runs/spare.rst`); and revision 2 as a metal-only ECO, with its tests and
+faults, ECO list, spare check with the list, mask list and timing of the new
+loads (`runs/eco2.rst`).
 
 Open: nothing. `signoff/pending` is empty.
 
@@ -275,8 +329,19 @@ Weaknesses that pass their limits:
   grid made for it, without revision cells (`CHECK_REVISION=0`). Its revision
   items and the gate-level fault run only in the level's sign-off.
 - The rehearsals' copies were routed but not timed, extracted or run through
-  DRC and LVS, and their `frozen` figures count 2 cells added and 2 removed
-  while `base_layers` finds no change, which was not looked into.
+  DRC and LVS. Their `frozen` figures of 2 cells added and 2 removed are the
+  revision ties: sign-off counts a cell only while it is connected, and the
+  unread ties are on no net (`runs/eco2.rst`, Sign-off).
+- Revision 2's new term is checked to the clk_fast cycle only by the register
+  unit test. The top-level bench sees `STATUS` through a later transfer and
+  `cfg_irq` through the clk_cfg synchronizer, so it checks the cycle to
+  clk_cfg resolution.
+- Revision 2's path into `CMD_REJECTED` runs through the address decode, and
+  that register's setup slack at SS went from +198.2 to +125.4 ps. The
+  level's worst slacks are those of other paths and did not move.
+- With Verilator's random initial state and seed 3 the top-level bench stops at
+  444 ps on the capture unit's macro assertion, before reset acts, on release
+  1.4's bench as well. It was not looked into.
 - The revision cones of the spare-cell base read each start net through a
   buffer of their own (163 buffers), which the level's synthesis does not
   have; `equiv` proves the result equal to that netlist.
@@ -370,14 +435,23 @@ skew at most 63.1 ps at SS, IR drop 2.26% on VDD, 59.8 mW. Its own targets:
 
 ## Rebuild
 
-`make signoff` rebuilds all four levels from the committed files: release 1.1
+`make signoff` rebuilds all five levels from the committed files: release 1.1
 into `build/orxeq/`, the ECO on its final database into `build/orxeq_eco1/`,
-the spare-cell base on the ECO's into `build/orxeq_spare/`, and the grade
-beside them from its own copy of the sources into `build/orxeq_1200/`. It then
-runs the sign-off command on each, with the figures recorded, and the own
-checks on each database. `make` alone builds release 1.1's database and views
-as before. `make eco1` builds the ECO, `make spare` the spare-cell base and
-`make grade` the grade, each applying its patches to a copy in its own `src/`.
+the spare-cell base on the ECO's into `build/orxeq_spare/`, revision 2 on the
+base's into `build/orxeq_eco2/`, and the grade beside them from its own copy
+of the sources into `build/orxeq_1200/`. It then runs the sign-off command on
+each, with the figures recorded, and the own checks on each database. At most
+`SIGNOFF_SLOTS` sign-off runs (default 2) go side by side, each waiting for a
+free slot (`scripts/signoff_slot.sh`), and the peak memory in use on the
+machine during the run is written to `build/memory_peak.txt`. `make` alone
+builds release 1.1's database and views as before. `make eco1` builds the ECO,
+`make spare` the spare-cell base, `make eco2` revision 2 and `make grade` the
+grade, each applying its patches to a copy in its own `src/`. Revision 2's
+own stages take about 15 minutes once release 1.4 is built (run eco2-1: the
+list 9 s, `equiv` 38 s, routing 552 s, the final stage and GDS 2 minutes, the
+views 4 minutes with 6 sessions side by side), and its sign-off run about 50
+minutes, 24 of them in its faults. A clean five-level `make signoff` is
+expected to take about four and a half hours; it has not been run yet.
 Run release-7 took 243 minutes with `THREADS=14` on 15 cores, with CI beside it
 for its first 36 minutes and two extra sign-off runs (above) beside its last
 hour: release 1.1 reached its views after about 70 minutes, the ECO after
@@ -387,7 +461,8 @@ with their own thread counts (`ECO_THREADS`, `SPARE_THREADS`, `GRADE_THREADS`,
 8 each), so that their routing repeats whatever release 1.1 is built with.
 Detailed routing peaks at about 11 GB of memory for release 1.1 and 10 GB for
 the other levels, and a sign-off run at about 10 GB: three sign-off runs beside
-a routing run and a fourth sign-off ran out of memory in release-7.
+a routing run and a fourth sign-off ran out of memory in release-7, which is
+why `make signoff` now holds them to two slots.
 
 ## Hand-off views
 
@@ -404,18 +479,21 @@ with `read_liberty -min` (`doc/integration.rst`, Min models). The abstract and
 the models are committed in `views/` for release 1.1 (`make commit-views`) and
 in `views/orxeq_eco1/` for release 1.2 (`make eco1-commit-views`), in
 `views/orxeq_1200/` for the grade (`make grade-views`, `make
-grade-commit-views`) and in `views/orxeq_spare/` for release 1.4 (`make
-spare-views`, `make spare-commit-views`), with its spare map. Each sign-off
+grade-commit-views`), in `views/orxeq_spare/` for release 1.4 (`make
+spare-views`, `make spare-commit-views`), with its spare map, and in
+`views/orxeq_eco2/` for release 1.5 (`make eco2-views`, `make
+eco2-commit-views`), with its spare map and mask list. Each sign-off
 configuration's `rebuilt` check compares them with the rebuilt ones.
-The ECO's abstract is equal to release 1.1's, and release 1.4's to release
-1.2's. `make check-models` times each
+The ECO's abstract is equal to release 1.1's, release 1.4's to release
+1.2's, and release 1.5's to release 1.4's. `make check-models` times each
 model pair at the ports against flat timing of the same database.
 
 ## Tools
 
 - `signoff`, the installed sign-off command, configured in `signoff/orxeq.toml`
   (release 1.1), `signoff/orxeq_eco1.toml` (the ECO), `signoff/orxeq_1200.toml`
-  (the grade) and `signoff/orxeq_spare.toml` (the spare-cell base), which share
+  (the grade), `signoff/orxeq_spare.toml` (the spare-cell base) and
+  `signoff/orxeq_eco2.toml` (revision 2), which share
   `signoff/orxeq.block.toml`. Only its `SIGNOFF PASS` counts as signed off.
 - Yosys 0.69 with `read_slang` and its ABC (`yosys-abc`), OpenROAD (with its
   Python, `openroad -python`, and NumPy there), Verilator 5, Icarus Verilog,
@@ -427,7 +505,7 @@ model pair at the ports against flat timing of the same database.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests, the faults of revision 1 and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, the faults of revision 1, `signoff run --only design,bench`, and its flow through placement with `signoff run --early` and the floorplan check, beside release 1.1's; for the spare-cell base, its register unit test, directed test and four-state run, `signoff run --only lock,design,bench` on its copy, and the spare check with its two faults on release 1.1's scan-stitched placement |
+| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests, the faults of revision 1 and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, the faults of revision 1, `signoff run --only design,bench`, and its flow through placement with `signoff run --early` and the floorplan check, beside release 1.1's; for the spare-cell base, its register unit test, directed test and four-state run, `signoff run --only lock,design,bench` on its copy, and the spare check with its two faults on release 1.1's scan-stitched placement; for revision 2, its register unit test, directed test and four-state run, its two faults, `signoff run --only lock,design,bench` on its copy, and the mask list's fault |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `trim`, `final` | the flow stages of release 1.1, each saving its database in `build/orxeq/` |
 | `make eco1` | the functional ECO on release 1.1's final database, in `build/orxeq_eco1/` |
 | `make eco1-source` | the patched copy of the RTL and tests in `build/orxeq_eco1/src/` |
@@ -445,7 +523,15 @@ model pair at the ports against flat timing of the same database.
 | `make spare-grid` | writes `spare/clusters.txt` anew from release 1.2's final database |
 | `make spare-except` | prints the level's frozen table's `except` list from its build |
 | `make spare-picture` | the level's layout picture, with the added cells in red |
-| `make signoff` | all four levels to GDS, then the whole `signoff run` of each and the project's own checks on each |
+| `make eco2` | revision 2 on release 1.4's final database, in `build/orxeq_eco2/` (`eco2-layout` once release 1.4 is built) |
+| `make eco2-source` | the copy of the spare level's sources with `eco/orxeq_eco2.patch` in `build/orxeq_eco2/src/` |
+| `make eco2-views`, `eco2-checks`, `eco2-commit-views` | the level's views, spare map and mask list, own checks (with the spare check, its faults and the mask list) and committed views |
+| `make eco2-faults` | the two deliberate faults of revision 2 (`tests/faults/revision2/`) on copies of its sources |
+| `make eco2-find` | the nets of release 1.4's final netlist that carry the set term's parts, and the list's moved input checked against revision 2's term |
+| `make eco2-spare-check`, `eco2-spare-fault`, `eco2-map` | the spare check with the list and revision 2; the check failing with revision 1 expected and with an unlisted spare load; the spare map |
+| `make eco2-mask-list`, `eco2-mask-fault` | the mask list of releases 1.4 and 1.5; the list failing on a GDS with one cell moved (in CI) |
+| `make eco2-load-slack`, `eco2-picture` | the slack before and after of every endpoint behind a net that gained a load; the picture of the changed nets |
+| `make signoff` | all five levels to GDS, then the whole `signoff run` of each, at most `SIGNOFF_SLOTS` side by side, and the project's own checks on each |
 | `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, model check, floorplan |
 | `make views` | hand-off views in `build/orxeq/views/` (LEF, Liberty per corner and mode, SDC, netlist, SPEF, GDS) |
 | `make check-models` | the timing models and min models against flat timing at the ports |
@@ -468,16 +554,16 @@ of every tool (default 4).
 | `tests/cases/` | generated test inputs and expected results |
 | `tests/unit/` | unit testbenches |
 | `tests/directed/` | a directed test of the register port and streams, written from the interface specification |
-| `tests/faults/` | the planted faults that each own check must catch, and in `revision1/` the faults that revision 1's tests must catch |
+| `tests/faults/` | the planted faults that each own check must catch, and in `revision1/` and `revision2/` the faults that each revision's tests must catch |
 | `tests/spare/` | the CI database of the spare check |
 | `tests/rehearsal/` | the two metal-only rehearsals on scratch copies of the spare-cell base |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis and OpenROAD stage scripts |
 | `scripts/` | own checks, CI script, layout picture, twiddle table generator |
-| `signoff/` | the sign-off configurations of the four levels, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the five levels, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, integration |
-| `views/` | the committed abstract and timing models, release 1.2's in `views/orxeq_eco1/`, the grade's in `views/orxeq_1200/`, release 1.4's with its spare map in `views/orxeq_spare/` |
+| `views/` | the committed abstract and timing models, release 1.2's in `views/orxeq_eco1/`, the grade's in `views/orxeq_1200/`, release 1.4's with its spare map in `views/orxeq_spare/`, release 1.5's with its spare map and mask list in `views/orxeq_eco2/` |
 | `spare/` | the spare-cell level's patch and its generated cluster list |
-| `eco/` | the patch of the functional ECO: RTL and tests of revision 1 |
+| `eco/` | the patches of revisions 1 and 2 (RTL and tests), and revision 2's ECO list |
 | `grade/` | the timing patches of the 1,200 MHz grade, applied after revision 1's |
 | `runs/` | the run table, the records of deciding runs and `signoff.csv` |
