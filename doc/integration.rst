@@ -618,6 +618,8 @@ swap. No spare gate is used, so every cluster of the spare map stays free for
 the next fix. ``views/orxeq_eco2/spare_map.txt`` is the map to use from now on.
 
 The abstract is equal to release 1.4's to the byte. The timing models are
-rebuilt from the level's database and committed in ``views/orxeq_eco2/``. The
-clock latencies, scan chains, keep-out and power grid given above hold for
+rebuilt from the level's database and committed in ``views/orxeq_eco2/``. They
+have release 1.4's arcs, and 144 of their values differ from release 1.4's, by
+at most 0.004 ps, from the extraction of the rerouted nets. The clock
+latencies, scan chains, keep-out and power grid given above hold for
 revision 2.

@@ -149,6 +149,70 @@ started at the command bits' MAJ. It keeps 125.4 ps. ``eco1_net_9`` reaches
 no other endpoint, since release 1.2's ECO built its cone for this register
 alone. No second metal-only pass was needed.
 
+Sign-off
+--------
+
+``signoff run signoff/orxeq_eco2.toml --record`` on run eco2-1's database, from
+commit 9b87e84's configuration, ended::
+
+    PASS  frozen       7 of 7 items passed, 211 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 1587 s
+    SIGNOFF PASS orxeq_eco2: 31 passed; not applicable: antenna, levels, record
+
+Its worst slacks are release 1.4's (run release-7) as reported, to 0.001 ps, since
+the paths that set them are untouched; the changed path has over 100 ps to
+spare at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (release-7)
+     - Release 1.5 (eco2-1)
+   * - Setup, func, SS / TT / FF
+     - +13.1 / +155.3 / +226.3 ps
+     - +13.1 / +155.3 / +226.3 ps
+   * - Hold, func, SS / TT / FF
+     - +23.4 / +18.4 / +7.4 ps
+     - +23.4 / +18.4 / +7.4 ps
+   * - Hold, shift, SS / TT / FF
+     - +19.7 / +18.3 / +7.4 ps
+     - +19.7 / +18.3 / +7.4 ps
+   * - Clock latency, skew, clock-pin slew
+     - 292.7 ps, 97.5 ps, 52.1 ps
+     - 292.7 ps, 97.5 ps, 52.1 ps
+   * - IR drop, VDD
+     - 2.26% (15.8 mV)
+     - 2.26% (15.8 mV)
+   * - Power, workload at TT
+     - 59.765 mW
+     - 59.765 mW
+   * - Wire length
+     - 481,394.9 µm
+     - 481,395.6 µm
+   * - Cells placed, cell area
+     - 52,484, 7,735.0 µm²
+     - 52,484, 7,735.0 µm²
+   * - Cells added, removed, moved, resized (``frozen``)
+     - 1,987, 134, 0, 0 (against release 1.2)
+     - 2, 2, 0, 0 (the revision ties)
+   * - Nets rerouted (``frozen``)
+     - 1,452
+     - 6, against a goal of at most 12
+   * - DRC, router markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+
+The faults, each planted in a copy of the project:
+
+- ``eco_move_left_out``: the list without the move of ``eco1_cell_30/C``,
+  applied by ``flow/metal_eco.tcl`` to release 1.4's database, fails ``equiv``.
+- ``revision_ties_left_at_1``: the list without the revision moves fails
+  ``gatesim``, the bench's ``CONFIG`` check on the final netlist.
+- ``spare_unlisted_load``: ``spare.c20.u_buf`` driving ``_84559_/A1`` without a
+  list entry fails the spare check.
+
 Cells counted by sign-off
 -------------------------
 

@@ -61,9 +61,14 @@ to their other ties, 0.4 to 1.6 µm away.
 
 ## Status
 
-Release 1.4 is commit 0a34c3a with the records that follow it. It holds
-four levels, each with its own sign-off configuration, and all four are
-signed off:
+Release 1.5 is commit 9b87e84 with the records that follow it. It holds five
+levels, each with its own sign-off configuration, and all five are signed off.
+The first four were signed off in run release-7 from a clean checkout (below),
+and their sources and stage scripts have not changed since. Revision 2,
+`orxeq_eco2`, was built on release-7's build of release 1.4 and signed off in
+run eco2-1. One clean five-level `make signoff` from a clone of the release
+commit, the release run of release 1.5, is still open: it takes about four
+and a half hours and runs in a session of its own.
 
 | Level | What it is | Configuration | Database | Status |
 |---|---|---|---|---|
@@ -71,6 +76,25 @@ signed off:
 | `orxeq_eco1` | release 1.2, revision 1 at 1,125 MHz, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-7 |
 | `orxeq_1200` | release 1.3, revision 1 at 1,200 MHz, built from its own copy of the sources | `signoff/orxeq_1200.toml` | `build/orxeq_1200/6_final.odb` | SIGNOFF PASS, run release-7 |
 | `orxeq_spare` | release 1.4, revision 1 at 1,125 MHz with 75 spare clusters and the revision on tie cells, on release 1.2's final database | `signoff/orxeq_spare.toml` | `build/orxeq_spare/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-7 |
+| `orxeq_eco2` | release 1.5, revision 2 at 1,125 MHz, a metal-only ECO on release 1.4's final database | `signoff/orxeq_eco2.toml` | `build/orxeq_eco2/6_final.odb` | SIGNOFF PASS with `frozen` passed (`base_layers` kept), run eco2-1 |
+
+Run eco2-1 applied the list of commit c6c89b9 to the final database of run
+release-7's spare level, routed it and built its views, and its sign-off run,
+with commit 9b87e84's configuration, ended:
+
+    PASS  frozen       7 of 7 items passed, 211 s
+    PASS  faults       3 of 3 items passed, 1587 s
+    SIGNOFF PASS orxeq_eco2: 31 passed; not applicable: antenna, levels, record
+
+The level's own checks were run one by one on that build, as `make
+eco2-checks` runs them: `make checks` on the level (four-state run expecting
+revision 2, scan shift through all 16 chains, clocks, Vt, models, floorplan),
+the spare check with the list, its two faults, and the mask list. All passed.
+Its worst slacks, clock, IR drop and power figures are release 1.4's as
+reported, its abstract is release 1.4's to the byte, and its mask list names
+M1 to M4 and V1 to V3 and no base layer (`runs/eco2.rst`).
+
+The four earlier levels:
 
 One `make signoff THREADS=14` from a clean checkout of commit f7b0856, with an
 empty build folder (run release-7), rebuilt release 1.1 to GDS, built the ECO
@@ -120,10 +144,11 @@ ended:
     SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS orxeq_spare: 32 passed; not applicable: antenna, levels
 
-Their records are in `runs/signoff.rst` (Release-7) and `runs/spare.rst`. CI
-(`.ci/run`, which calls `make ci`) on a clean clone of commit 142cb2d with an
-empty `HOME`, run beside release-7, gave 32 passed, 0 failed in 36 minutes; the
-six spare-level steps took 4.3 minutes of it.
+Their records are in `runs/signoff.rst` (Release-7) and `runs/spare.rst`.
+
+CI (`.ci/run`, which calls `make ci`) on a clean clone of commit 9b87e84 with
+an empty `HOME`, run alone on the machine, gave 39 passed, 0 failed in 32.6
+minutes; the seven revision 2 steps took 5.0 minutes of it.
 
 ### What changed in release 1.5
 
@@ -315,7 +340,11 @@ base with its spare check, spare map and the two metal-only rehearsals
 faults, ECO list, spare check with the list, mask list and timing of the new
 loads (`runs/eco2.rst`).
 
-Open: nothing. `signoff/pending` is empty.
+Open: the release run of release 1.5, one uninterrupted `make signoff` of all
+five levels from a clean clone of the release commit with an empty build
+folder. Until it has run, revision 2's figures come from run eco2-1, built on
+run release-7's release 1.4, and the release runs (`--release`) of the four
+earlier levels are release-7's. `signoff/pending` is empty.
 
 Weaknesses that pass their limits:
 
@@ -331,7 +360,7 @@ Weaknesses that pass their limits:
 - The rehearsals' copies were routed but not timed, extracted or run through
   DRC and LVS. Their `frozen` figures of 2 cells added and 2 removed are the
   revision ties: sign-off counts a cell only while it is connected, and the
-  unread ties are on no net (`runs/eco2.rst`, Sign-off).
+  unread ties are on no net (`runs/eco2.rst`, Cells counted by sign-off).
 - Revision 2's new term is checked to the clk_fast cycle only by the register
   unit test. The top-level bench sees `STATUS` through a later transfer and
   `cfg_irq` through the clk_cfg synchronizer, so it checks the cycle to
@@ -433,6 +462,23 @@ skew at most 63.1 ps at SS, IR drop 2.26% on VDD, 59.8 mW. Its own targets:
 | Loss of a worst slack against release 1.2 | explained beyond 3 ps | at most 0.7 ps (FF hold) | sign-off `slack` |
 | Abstract | release 1.2's | equal to the byte | `rebuilt` |
 
+Release 1.5 keeps release 1.4's targets, and its sign-off figures (run
+eco2-1) are release 1.4's: setup SS +13.1 ps, hold SS +23.4 and FF +7.4 ps in
+func, FF +7.4 ps in shift, clock skew 97.5 ps, clock-pin slew 52.1 ps, IR drop
+2.26%, 59.765 mW. Its own targets:
+
+| Target | Limit | Release 1.5 | Source |
+|---|---|---|---|
+| Cells moved, resized | 0 | 0, 0 | sign-off `frozen`, `goals` |
+| Cells added, removed | the list's ties: 2, 2 | 2, 2 | sign-off `frozen`, `goals` |
+| Nets rerouted | the list's 6, with as many again: at most 12 | 6 | sign-off `frozen`, `goals` |
+| Base layers | unchanged | 0 changes; no base layer in the mask list | sign-off `frozen`, mask list |
+| Spare gates used | the list's count | 0 | spare check |
+| Revision from the ties | 2 | 2 | spare check, sign-off `gatesim` |
+| Loss of a worst slack against release 1.4 | explained beyond 3 ps | 0 | sign-off `slack` |
+| Endpoints behind a net that gained a load | non-negative | `CMD_REJECTED` setup SS +198.2 to +125.4 ps, hold unchanged | `make eco2-load-slack` |
+| Abstract | release 1.4's | equal to the byte | `rebuilt` |
+
 ## Rebuild
 
 `make signoff` rebuilds all five levels from the committed files: release 1.1
@@ -449,8 +495,8 @@ builds release 1.1's database and views as before. `make eco1` builds the ECO,
 grade, each applying its patches to a copy in its own `src/`. Revision 2's
 own stages take about 15 minutes once release 1.4 is built (run eco2-1: the
 list 9 s, `equiv` 38 s, routing 552 s, the final stage and GDS 2 minutes, the
-views 4 minutes with 6 sessions side by side), and its sign-off run about 50
-minutes, 24 of them in its faults. A clean five-level `make signoff` is
+views 4 minutes with 6 sessions side by side), and its sign-off run 43
+minutes, 26 of them in its faults. A clean five-level `make signoff` is
 expected to take about four and a half hours; it has not been run yet.
 Run release-7 took 243 minutes with `THREADS=14` on 15 cores, with CI beside it
 for its first 36 minutes and two extra sign-off runs (above) beside its last
