@@ -160,6 +160,10 @@ commit 9b87e84's configuration, ended::
     PASS  faults       3 of 3 items passed, 1587 s
     SIGNOFF PASS orxeq_eco2: 31 passed; not applicable: antenna, levels, record
 
+``signoff run signoff/orxeq_eco2.toml --release`` on the same build, with the
+lock beside the project, then ended ``SIGNOFF PASS orxeq_eco2: 32 passed; not
+applicable: antenna, levels`` (lock, record 19 of 19, rebuilt 13 of 13).
+
 Its worst slacks are release 1.4's (run release-7) as reported, to 0.001 ps, since
 the paths that set them are untouched; the changed path has over 100 ps to
 spare at every corner.

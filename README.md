@@ -86,6 +86,11 @@ with commit 9b87e84's configuration, ended:
     PASS  faults       3 of 3 items passed, 1587 s
     SIGNOFF PASS orxeq_eco2: 31 passed; not applicable: antenna, levels, record
 
+Its release run (`signoff run signoff/orxeq_eco2.toml --release` on the same
+build, from the project's folder with the lock beside it) ended `SIGNOFF PASS
+orxeq_eco2: 32 passed; not applicable: antenna, levels`, with the lock, the
+record and the 13 committed views compared.
+
 The level's own checks were run one by one on that build, as `make
 eco2-checks` runs them: `make checks` on the level (four-state run expecting
 revision 2, scan shift through all 16 chains, clocks, Vt, models, floorplan),
@@ -344,7 +349,7 @@ Open: the release run of release 1.5, one uninterrupted `make signoff` of all
 five levels from a clean clone of the release commit with an empty build
 folder. Until it has run, revision 2's figures come from run eco2-1, built on
 run release-7's release 1.4, and the release runs (`--release`) of the four
-earlier levels are release-7's. `signoff/pending` is empty.
+earlier levels are those made on release-7's build. `signoff/pending` is empty.
 
 Weaknesses that pass their limits:
 
