@@ -502,7 +502,11 @@ own stages take about 15 minutes once release 1.4 is built (run eco2-1: the
 list 9 s, `equiv` 38 s, routing 552 s, the final stage and GDS 2 minutes, the
 views 4 minutes with 6 sessions side by side), and its sign-off run 43
 minutes, 26 of them in its faults. A clean five-level `make signoff` is
-expected to take about four and a half hours; it has not been run yet.
+expected to take about four and a half hours; it has not been run yet. Note
+that `make -n signoff` is not a dry run: its recipe is one shell line that
+calls make, so make runs it, and the sign-off runs in it start for real (with
+the sub-makes dry, so the own checks and the sign-off faults that call make
+fail).
 Run release-7 took 243 minutes with `THREADS=14` on 15 cores, with CI beside it
 for its first 36 minutes and two extra sign-off runs (above) beside its last
 hour: release 1.1 reached its views after about 70 minutes, the ECO after
