@@ -343,7 +343,7 @@ MO1 to MO7 were each shown with a failing case and fixed in the plan.
    * - MO5
      - The base takes about 175 minutes to build before a list can be derived,
        and a clean five-level ``make signoff`` about 250 minutes, which does
-       not fit a working session beside CI.
+       not fit beside the level's own work and CI in the time available.
      - serious
      - ``nets_rerouted`` bounded from the list's changed nets with a margin,
        the level built and committed first, and the clean release run started

@@ -68,7 +68,7 @@ and their sources and stage scripts have not changed since. Revision 2,
 `orxeq_eco2`, was built on release-7's build of release 1.4 and signed off in
 run eco2-1. One clean five-level `make signoff` from a clone of the release
 commit, the release run of release 1.5, is still open: it takes about four
-and a half hours and runs in a session of its own.
+and a half hours and is run on its own, with nothing heavy beside it.
 
 | Level | What it is | Configuration | Database | Status |
 |---|---|---|---|---|
