@@ -270,12 +270,37 @@ check-clocks:
 check-vt:
 	CHECK_ODB=$(VT_ODB) openroad -threads 1 -no_splash -exit scripts/check_vt.tcl
 
+# Every register data pin and SRAM input has a setup and a hold check in mode shift, with
+# the committed shift constraints read as sign-off reads them. On a database with its clock
+# tree the clocks are propagated. The spare levels' tie-clocked flip-flops are counted apart.
+SHIFT_TIMED_ODB ?= $(CLOCK_ODB)
+SHIFT_TIMED_TREE ?= $(if $(filter %4_place.odb %5_1_scan.odb,$(SHIFT_TIMED_ODB)),0,1)
+SHIFT_TIED_CLOCKS ?= 0
+.PHONY: check-shift-timed check-shift-timed-fault
+check-shift-timed:
+	CHECK_ODB=$(SHIFT_TIMED_ODB) CHECK_TREE=$(SHIFT_TIMED_TREE) CHECK_TIED_CLOCKS=$(SHIFT_TIED_CLOCKS) \
+	  openroad -threads 1 -no_splash -exit scripts/check_shift_timed.tcl
+
+# The same check on a copy of the shift constraints with test_mode held at 1 on its port must
+# fail, naming untimed pins
+check-shift-timed-fault:
+	@rm -rf $(BUILD)/faults/shift; mkdir -p $(BUILD)/faults/shift
+	cp constraints/shift.sdc $(BUILD)/faults/shift/shift.sdc
+	patch -p1 -d $(BUILD)/faults/shift < tests/faults/shift/test_mode_case.patch
+	@if CHECK_ODB=$(SHIFT_TIMED_ODB) CHECK_TREE=$(SHIFT_TIMED_TREE) CHECK_SDC=$(BUILD)/faults/shift/shift.sdc \
+	  openroad -threads 1 -no_splash -exit scripts/check_shift_timed.tcl > $(BUILD)/faults/shift/check.log 2>&1; then \
+	  tail -n 8 $(BUILD)/faults/shift/check.log; echo "check-shift-timed passed on test_mode held at 1"; exit 1; fi
+	@grep -q "pins untimed" $(BUILD)/faults/shift/check.log || \
+	  { tail -n 8 $(BUILD)/faults/shift/check.log; echo "check-shift-timed failed without naming untimed pins"; exit 1; }
+	@grep -E "^(registers|SRAMs|pins without|shift timing)" $(BUILD)/faults/shift/check.log
+	@echo "check-shift-timed failed on test_mode held at 1, as it must"
+
 # Every check runs even after another has failed. The model check builds the views first.
 # An ECO has no placement stage of its own, so CHECK_PLACED is empty there.
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 checks:
 	@failed=""; \
-	for target in four-state scan-shift check-clocks check-vt check-models; do \
+	for target in four-state scan-shift check-clocks check-vt check-shift-timed check-models; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$(CHECK_PLACED)" ]; then \
@@ -576,7 +601,7 @@ $(BUILD)/spare_4_trim.odb: $(BUILD)/spare_4_trim_shift.odb flow/eco.tcl
 # spare and tie cells
 spare-checks: spare
 	@failed=""; \
-	$(SPARE_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt \
+	$(SPARE_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt SHIFT_TIED_CLOCKS=$(SPARE_FLOPS) \
 	  SIGNOFF_SPEF=build/signoff_spare/parasitics/CORNER.spef FOUR_STATE_BENCH=$(SPARE_SRC)/tests/four_state/four_state_tb.sv \
 	  FOUR_STATE_MODELS="$$(echo $(SPARE_SRC)/tests/unit/models/*.v)" || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory spare-check || failed="$$failed spare-check"; \
@@ -592,6 +617,8 @@ spare-except:
 	  $(SPARE_BUILD)/spare_1_function_removed.txt | fold -s -w 96 | sed "s/ *$$//"
 
 # SPARE CHECK AND MAP
+# Each cluster holds two spare flip-flops, whose clock pins are on a tie cell
+SPARE_FLOPS = $$(( 2 * $$(grep -cv '^\#' $(SPARE_CLUSTERS)) ))
 # The level keeps release 1.1's scan chains, so the check reads that chain list
 SPARE_CHAINS = $(START_BUILD)/reports/scan_chains.txt
 SPARE_CHECK = openroad -python -threads 1 -no_splash -exit scripts/check_spare.py
@@ -720,7 +747,7 @@ eco2-faults: $(ECO2_SRC)/patched
 # spare and tie cells
 eco2-checks: eco2
 	@failed=""; \
-	$(ECO2_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt \
+	$(ECO2_MAKE) checks CHECK_PLACED= SCAN_CHAINS=$(START_BUILD)/reports/scan_chains.txt SHIFT_TIED_CLOCKS=$(SPARE_FLOPS) \
 	  SIGNOFF_SPEF=build/signoff_eco2/parasitics/CORNER.spef FOUR_STATE_BENCH=$(ECO2_SRC)/tests/four_state/four_state_tb.sv \
 	  FOUR_STATE_MODELS="$$(echo $(ECO2_SRC)/tests/unit/models/*.v)" || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory eco2-spare-check || failed="$$failed eco2-spare-check"; \

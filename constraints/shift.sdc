@@ -10,10 +10,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Test mode opens every clock gate and switches the clk_cfg mux to clk_fast, so clk_scan
-# reaches every register. scan_en is left free, so that shift and capture paths are both
-# timed, including the hold of the register port's clk_cfg to clk_fast paths in capture.
-set_case_analysis 1 [get_ports test_mode]
+# In test mode every clock gate passes clk_scan and the clk_cfg mux selects clk_fast, so
+# clk_scan reaches every register and SRAM clock pin. The test_mode port itself is left
+# free: OpenSTA passes no clock edge through a clock gate whose test enable is held at 1,
+# which would leave every register behind a gate untimed. Its test value is held on the two
+# select pins of the clk_cfg mux instead, so that the mux output carries clk_scan and not a
+# data arrival of test_mode. scan_en is left free too, so that shift and capture paths are
+# both timed, including the hold of the register port's clk_cfg to clk_fast paths in capture.
+# A2 takes the inverted test_mode: 0 in test mode turns off the clk_cfg branch.
+set_case_analysis 0 [get_pins u_clkrst.u_mux_cfg.u_mux/A2]
+# B2 takes test_mode: 1 in test mode passes clk_fast, and so clk_scan.
+set_case_analysis 1 [get_pins u_clkrst.u_mux_cfg.u_mux/B2]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

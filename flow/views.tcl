@@ -77,34 +77,6 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
 
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so
-# with test_mode at its case value the clk_div2 and clk_div4 chains get no arcs in the
-# shift model. test_mode is left free and the clk_cfg mux's select pins take its value.
-if {$mode eq "shift"} {
-  proc source_port {net} {
-    set inverted 0
-    for {set depth 0} {$depth < 40} {incr depth} {
-      if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $inverted] }
-      set driver ""
-      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return "" }
-      if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
-      set net [[$driver findITerm A] getNet]
-    }
-    return ""
-  }
-
-  unset_case_analysis [get_ports test_mode]
-  set selects 0
-  foreach iterm [[[ord::get_db_block] findInst u_clkrst.u_mux_cfg.u_mux] getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    lassign [source_port [$iterm getNet]] port inverted
-    if {$port ne "test_mode"} continue
-    set_case_analysis [expr {$inverted ? 0 : 1}] [get_pins "u_clkrst.u_mux_cfg.u_mux/[[$iterm getMTerm] getName]"]
-    incr selects
-  }
-  if {$selects != 2} { error "found $selects select pins of the clk_cfg mux driven by test_mode, not 2" }
-}
 check_constraints
 
 # The extraction has a single process corner, so its SPEF serves every library corner

@@ -90,32 +90,9 @@ if {$spef ne ""} {
 set sdc [expr {$mode eq "func" ? "$root/constraints/func.sdc" : "$root/constraints/shift.sdc"}]
 set ::clock_tree_built 1
 read_sdc $sdc
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which
-# would leave the gated registers without an arrival in shift. The case value on test_mode
-# is therefore lifted in shift, and set on the cfg mux's select pins instead, so that the
-# mux output carries the clock's arrival and not the data arrival of test_mode.
-proc source_port {net} {
-  set inverted 0
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $inverted] }
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return "" }
-    if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set mux [[ord::get_db_block] findInst u_clkrst.u_mux_cfg.u_mux]
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set origin [source_port [$iterm getNet]]
-    if {[lindex $origin 0] ne "test_mode"} continue
-    set_case_analysis [expr {[lindex $origin 1] ? 0 : 1}] [get_pins "u_clkrst.u_mux_cfg.u_mux/[[$iterm getMTerm] getName]"]
-  }
-}
+# In shift the constraints hold test_mode's value on the cfg mux's select pins and leave the
+# clock gates free, so that clk_scan reaches the gated registers and the mux output carries
+# the clock's arrival.
 
 # CLOCK DOMAINS
 # Every clock pin is traced back through the tree to the port or to one of the divider

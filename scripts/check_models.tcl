@@ -215,29 +215,6 @@ if {$side eq "flat"} {
   source $root/flow/corners.tcl
   read_boundary_constraints $sdc
 
-  # Shift as in the views: test_mode free, its value on the clk_cfg mux's select pins
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports test_mode]
-    set mux [[ord::get_db_block] findInst u_clkrst.u_mux_cfg.u_mux]
-    set selects 0
-    foreach iterm [$mux getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      set inverted 0
-      while {![llength [$net getBTerms]]} {
-        set driver ""
-        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
-        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
-        if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
-        set net [[$driver findITerm A] getNet]
-      }
-      if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] test_mode] < 0} continue
-      set_case_analysis [expr {$inverted ? 0 : 1}] [get_pins "u_clkrst.u_mux_cfg.u_mux/[[$iterm getMTerm] getName]"]
-      incr selects
-    }
-    if {$selects != 2} { error "found $selects select pins of the clk_cfg mux driven by test_mode, not 2" }
-  }
-
   read_spef $::env(CHECK_SPEF)
   write_port_table $table
   exit
@@ -300,5 +277,4 @@ proc get_clocks {args} {
   return $found
 }
 read_boundary_constraints $sdc
-if {$mode eq "shift"} { unset_case_analysis [get_ports test_mode] }
 write_port_table $table

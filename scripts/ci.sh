@@ -51,6 +51,10 @@ step flow make ci-flow THREADS="$THREADS"
 step early signoff_step signoff/orxeq.toml --early build/orxeq/4_place.odb
 step floorplan env CHECK_ODB=build/orxeq/4_place.odb \
   openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+# Every register data pin and SRAM input has a setup and a hold check in mode shift, and the
+# check fails on the constraints' fault with test_mode held at 1
+step shift_timed make check-shift-timed SHIFT_TIMED_ODB=build/orxeq/4_place.odb
+step shift_timed_fault make check-shift-timed-fault SHIFT_TIMED_ODB=build/orxeq/4_place.odb
 
 # SIGN-OFF OF THE ECO'S SOURCES
 # The patched RTL and testbench of the functional ECO, in a copy made by make
@@ -103,6 +107,7 @@ else
 fi
 step grade_floorplan env CHECK_ODB=build/orxeq_1200/4_place.odb \
   openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl
+step grade_shift_timed make check-shift-timed SHIFT_TIMED_ODB=build/orxeq_1200/4_place.odb
 
 if wait $sources_pid; then
   passed=$((passed + 1))
