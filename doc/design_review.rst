@@ -104,9 +104,10 @@ test or run that covers the case.
        flops can miss hold. With ``scan_en`` held at 1 in the shift mode and
        false paths on the crossings in func, no mode checks that hold.
      - serious
-     - The shift constraints set only ``test_mode``, leave ``scan_en`` free,
+     - The shift constraints hold only the clk_cfg mux's select pins at their
+       test values, leave ``test_mode``, the clock gates and ``scan_en`` free,
        and carry no crossing exception, so shift and capture paths are both
-       timed on clk_scan. The tree builder had levelled the cfg mux's clk_fast
+       timed on clk_scan at every register. The tree builder had levelled the cfg mux's clk_fast
        input like a register pin, which put the cfg registers about 300 ps
        behind the clk_fast registers in test mode (hold -347 ps at SS in shift,
        run route-1). The clock tree stage now feeds that input from the port

@@ -297,7 +297,13 @@ Scan test
 ---------
 
 In scan shift ``test_mode`` is high. It opens every clock gate, switches the
-clk_cfg mux to clk_fast and bypasses the reset synchronizers. The 100 MHz test
+clk_cfg mux to clk_fast and bypasses the reset synchronizers. The shift
+constraints hold its value on the mux's two select pins
+(``u_clkrst.u_mux_cfg.u_mux/A2`` at 0, ``B2`` at 1) and leave the port free,
+because OpenSTA passes no clock edge through a clock gate whose test enable is
+held at 1. A chip that times the block flat in shift must do the same, or the
+registers behind every clock gate, the clk_div2 and clk_div4 domains among
+them, go untimed. The 100 MHz test
 clock (clk_scan, 10 ns) comes in on ``clk_fast``, and clk_cfg is replaced inside,
 so the ``clk_cfg`` port is not used and is held. ``scan_en`` high shifts the
 chains, and ``scan_en`` low takes a capture cycle, in which the clk_cfg and
@@ -407,8 +413,8 @@ The functional models have no arcs on ``scan_in[14:9]`` and ``scan_out[14:9]``,
 the chains of clk_div2 and clk_div4, nor on the paths from the reset ports into
 the divided domains, because a clock generated inside the block has no port to
 refer to. Those scan ports carry no function in func. The shift models have arcs
-on every chain, since test_mode is left free in their sessions and clk_scan
-reaches every register.
+on every chain, since the shift constraints leave the clock gates free and
+clk_scan reaches every register.
 
 Min models
 ~~~~~~~~~~

@@ -525,11 +525,17 @@ Modes
    * - shift
      - ``constraints/shift.sdc``
      - clk_scan on port clk_fast
-     - test_mode 1 (scan_en left free)
+     - the clk_cfg mux's select pins at their test values (test_mode and
+       scan_en left free)
 
 Scan uses 16 chains, each inside one clock domain, stitched by location. Clock
 gates take ``test_mode`` on their test enable, so in shift every gate passes
-clk_scan and the clk_cfg mux selects it.
+clk_scan and the clk_cfg mux selects it. The shift constraints hold the test
+value on the mux's two select pins and not on the ``test_mode`` port, because
+OpenSTA passes no clock edge through a clock gate whose test enable is held at
+1. Every register and SRAM clock pin then has clk_scan, and every register
+data pin and SRAM input has a setup and a hold check in shift
+(``make check-shift-timed``).
 
 The shift constraints leave ``scan_en`` free, so that both the shift paths and
 the capture cycle are timed on clk_scan. In the capture cycle the clk_cfg and

@@ -181,6 +181,10 @@ Project checks
    * - Vt mix
      - ``make check-vt``
      - SLVT at most 28% of standard cells
+   * - shift timing
+     - ``make check-shift-timed``
+     - with the shift constraints, a setup and a hold check at every register
+       data pin and SRAM input
    * - floorplan
      - ``make check-floorplan``
      - utilization of the placed design, keep-out, pin sides, macro
@@ -212,10 +216,16 @@ sign-off command's ``faults`` check runs:
      - ``u_xspec`` moves into the keep-out
      - floorplan
 
-The clock check times shift mode with ``test_mode`` free and the cfg mux's
-select pins held at their test values, because OpenSTA passes no rising edge
-through a clock gate whose test enable is held at 1. On the final database it
-reads the sign-off run's parasitics, or the final stage's own extraction.
+The clock check reads the shift constraints as they are. On the final database
+it reads the sign-off run's parasitics, or the final stage's own extraction.
+The shift timing check reads the shift constraints as sign-off reads them and
+fails if any register data pin or SRAM input lacks a setup or a hold check.
+Pins on a tie cell are constant and counted apart, as are the spare levels'
+flip-flops, whose clock pins are on a tie cell (150 on each spare level). In
+CI it runs on the placed databases of release 1.1 and the grade, and
+``make check-shift-timed-fault`` must see it fail on a copy of the constraints
+with ``test_mode`` held at 1 on its port (12,956 untimed pins on release 1.1's
+placement).
 Utilization is judged on the placed design, where the 52% sizes the outline,
 and only reported for later stages.
 
