@@ -142,8 +142,11 @@ Streams
 -------
 
 The reference and observation inputs carry one sample per clk_fast cycle in
-which TVALID is high. They have no TREADY. Samples that arrive while capture is
-not armed and outside every window are dropped and counted. Samples that arrive during ``rst_fast_n``
+which TVALID is high. They have no TREADY. Samples that arrive while
+``CAPTURE_BUSY`` is low are dropped and counted in ``DROP_COUNT``.
+``CAPTURE_BUSY`` is high from arming to the end of the later window (or the
+abort), and no sample of either stream is counted while it is high. Samples
+taken during ``rst_fast_n`` and up to the fourth clk_fast edge after it rises
 are dropped and not counted.
 
 After ``START`` is accepted, capture is armed. The trigger is the first clk_fast
@@ -176,10 +179,12 @@ A transfer is a four-phase handshake on clk_cfg:
 #. The block lowers ``cfg_ack``. The next transfer can start in the following
    cycle.
 
-``cfg_rdata`` is stable while ``cfg_ack`` is high. Outside resets, with
-``cfg_req`` raised in clk_cfg cycle 0, ``cfg_ack`` rises in cycle 4 at the
-earliest and in cycle 8 at the latest. It falls in the cycle after the one in
-which ``cfg_req`` falls. The block never raises ``cfg_ack`` without ``cfg_req``.
+``cfg_rdata`` is stable while ``cfg_ack`` is high. Cycle n of clk_cfg is the
+one that follows its edge n. Outside resets, with ``cfg_req`` raised by the
+master after edge 0, ``cfg_ack`` rises in cycle 4 at the earliest (first high
+after edge 4) and in cycle 8 at the latest. It falls in the cycle after the one
+in which ``cfg_req`` falls. The block never raises ``cfg_ack`` without
+``cfg_req``.
 
 The access has taken effect on clk_fast before ``cfg_ack`` rises, so the next
 transfer sees its outcome. This includes the copy of a ``LOAD_TAPS`` accepted
@@ -278,11 +283,12 @@ to a tap, or a command at any other time is ignored and sets ``CMD_REJECTED``.
    * - 0
      - ``CAPTURE_BUSY``
      - level
-     - capture armed or a window open
+     - capture is busy (from arming to the end of the later window or the
+       abort)
    * - 1
      - ``ESTIMATE_BUSY``
      - level
-     - an estimate is running (from arming to loaded taps or abort)
+     - an estimate is running (from arming to ``DONE`` or abort)
    * - 2
      - ``FIR_BUSY``
      - level
@@ -466,13 +472,16 @@ side never takes the undefined request of a clk_cfg side not yet reset.
    * - Case
      - Outcome
    * - ``rst_fast_n`` alone, during an estimate or pass
-     - Estimate and pass are aborted, ``eq_tvalid`` falls at once,
-       every register of the map (``IRQ_ENABLE`` included) returns to its reset
-       value, taps are zero. The clk_cfg side is not disturbed.
+     - Estimate and pass are aborted, ``eq_tvalid`` is low from the second
+       clk_fast edge after ``rst_fast_n`` falls, every register of the map
+       (``IRQ_ENABLE`` included) returns to its reset value, taps are zero.
+       The clk_cfg side is not disturbed.
    * - ``rst_fast_n`` alone, during a register transfer
-     - The handshake completes. The access takes effect before the reset,
-       after it, or both. A read returns the register's value from before the
-       reset or from after it, never another value.
+     - The handshake completes, and ``cfg_ack`` rises by cycle 8, or at the
+       latest 5 clk_cfg cycles after ``rst_fast_n`` rises if that is later.
+       The access takes effect before the reset, after it, or both. A read
+       returns the register's value from before the reset or from after it,
+       never another value.
    * - Transfer started during ``rst_fast_n`` or in the first cycle after it
      - ``cfg_ack`` rises only after the fast side has left reset, and for a
        transfer started during ``rst_fast_n`` at the latest 5 clk_cfg cycles
@@ -487,7 +496,8 @@ side never takes the undefined request of a clk_cfg side not yet reset.
        the fast side is out of reset by then.
    * - Both resets together
      - Every register returns to its reset value.
-   * - Stream samples during ``rst_fast_n``
+   * - Stream samples taken during ``rst_fast_n`` and up to the fourth
+       clk_fast edge after it rises
      - dropped, not counted
    * - Write to ``ID``, ``SCALE``, ``CONFIG`` or an unlisted address started
        during ``rst_fast_n``
@@ -539,7 +549,8 @@ every gate and constant it needs. Software tells the revisions apart by
 
 The 1,200 MHz grade (``orxeq_1200``, release 1.3) is revision 1 with an output
 register on the equalized stream. Its register map, commands and handshake are
-revision 1's. On the stream output it differs in cycles only:
+revision 1's. On the stream output it differs in cycles only. The table holds
+for every ``MAC_LANES`` value.
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +568,9 @@ revision 1's. On the stream output it differs in cycles only:
      - one a cycle
      - one every two cycles, ``eq_tvalid`` low for one cycle between them
    * - First sample of a pass that starts at a frame boundary
-     - 55 cycles after the frame's last handshake
-     - 57 cycles after it
+     - 71, 55 or 50 cycles after the frame's last handshake (one, two or
+       three lanes)
+     - 73, 57 or 52 cycles after it
    * - Interval with ``eq_tready`` held high
-     - 16 clk_fast cycles (two lanes)
-     - 16 clk_fast cycles
+     - 32, 16 or 11 clk_fast cycles (one, two or three lanes)
+     - 32, 16 or 11 clk_fast cycles

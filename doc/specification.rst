@@ -97,8 +97,10 @@ TVALID must be high in every cycle of each window. If either stream's TVALID is
 low at the port in a cycle of its own window, the estimate is aborted: capture
 stops, ``CAPTURE_GAP`` is set, the spectral estimator and the solver return to
 idle, and the active taps stay as they were. Samples outside the windows are
-not stored. A sample that arrives with TVALID high while capture is not armed
-is dropped and counted in ``DROP_COUNT``.
+not stored. Capture is busy (``CAPTURE_BUSY``) from arming to the end of the
+later window or the abort, and no sample of either stream is counted in that
+span. A sample that arrives with TVALID high outside it is dropped and counted
+in ``DROP_COUNT``.
 
 Packing and storage
 ~~~~~~~~~~~~~~~~~~~
@@ -381,9 +383,9 @@ command's outcome.
 Estimate cycle budget
 ---------------------
 
-The target is 20,000 clk_div4 cycles from the trigger to loaded taps at seven
-segments. The cycle model (``model/orxeq_cycles.py``) computes each row from the
-schedules above.
+The target is 20,000 clk_div4 cycles from the trigger to ``DONE`` (the taps
+written to the shadow set) at seven segments. The cycle model
+(``model/orxeq_cycles.py``) computes each row from the schedules above.
 
 .. list-table:: Estimate cycle budget
    :header-rows: 1
@@ -412,7 +414,7 @@ schedules above.
    * - Levinson
      - 16n + 2 FMA issues for each order n, 8,006 in all, plus dependency tails
      - 8,500
-   * - Tap rounding and load
+   * - Tap rounding and shadow write
      - 32 taps
      - 64
    * - Total
@@ -504,7 +506,8 @@ the interface specification).
 
 A reset of ``rst_cfg_n`` alone clears only the clk_cfg side of the register
 port: ``cfg_ack`` falls, a transfer in progress is abandoned and ``cfg_irq`` is
-low until three cycles after release. An estimate or pass goes on.
+low until the sixth clk_cfg edge after ``rst_cfg_n`` rises. An estimate or pass
+goes on.
 
 In test mode the synchronizers are bypassed.
 
@@ -704,7 +707,7 @@ of the slower clock.
    * - ``cap_busy``
      - out
      - fast
-     - armed, or a window still open
+     - from ``cap_arm`` to the end of the later window, or to the gap
    * - ``cap_gap``
      - out
      - fast
@@ -712,7 +715,7 @@ of the slower clock.
    * - ``ref_dropped``, ``obs_dropped``
      - out
      - fast
-     - one-cycle pulse per sample dropped while not armed
+     - one-cycle pulse per sample dropped while ``cap_busy`` is low
    * - ``ref_full[1:0]``, ``obs_full[1:0]``
      - out
      - div2
