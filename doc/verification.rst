@@ -107,7 +107,7 @@ netlists.
 
 The workload run gives 18,847 clk_div4 cycles from the trigger to the first
 output of the frame, which includes the tap copy and is therefore a little more
-than the time to loaded taps.
+than the time to ``DONE``.
 
 Coverage and mutants
 --------------------

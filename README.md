@@ -425,7 +425,7 @@ the crossing bound and the SRAM power figures.
 | Target | Limit | Release 1.2 (1,125 MHz) | Grade `orxeq_1200` (1,200 MHz) | Source |
 |---|---|---|---|---|
 | clk_fast period | 888.889 / 833.333 ps | 888.889 ps | 833.333 ps | sign-off `sdc` |
-| Estimate, trigger to loaded taps | at most 20,000 clk_div4 cycles | 18,847 | 18,847 | bench workload run, sign-off `goals` |
+| Estimate, trigger to `DONE` (measured to the frame's first output) | at most 20,000 clk_div4 cycles | 18,847 | 18,847 | bench workload run, sign-off `goals` |
 | Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | 16 × 2 = 32 | bench workload run, sign-off `goals` |
 | Setup WNS, func, 5% OCV | 0 ps | SS +12.1, TT +150.7, FF +227.1 ps | SS +5.3, TT +121.8, FF +182.8 ps | sign-off `slack` |
 | Hold WNS, func | 0 ps | SS +21.7, TT +18.5, FF +8.1 ps | SS +16.5, TT +15.0, FF +5.5 ps | sign-off `slack` |
