@@ -157,7 +157,7 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 # The hold sessions repair to 10 ps. With 20 ps, run release-1 put 1,835 hold buffers into
 # the routed block at FF, since the tree stage leaves many endpoints at 15 to 20 ps.
 ECO_HOLD_MARGIN ?= 10
-ECO_INPUTS = flow/eco.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/corners.tcl constraints/func.sdc flow/shift_repair.sdc
 .PHONY: eco
 eco: $(BUILD)/6_3_eco.odb
 $(BUILD)/6_2_route.spef: $(BUILD)/6_2_route.odb flow/extract.tcl
@@ -170,7 +170,7 @@ $(BUILD)/6_3_eco_hold.odb: $(BUILD)/6_3_eco_setup.odb $(ECO_INPUTS)
 	  ECO_SPEF=$(BUILD)/6_2_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,6_3_eco_hold)
 $(BUILD)/6_3_eco_shift.odb: $(BUILD)/6_3_eco_hold.odb $(ECO_INPUTS)
 	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=6_3_eco_hold ECO_OUT=6_3_eco_shift \
-	  ECO_SPEF=$(BUILD)/6_2_route.spef SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SPEF=$(BUILD)/6_2_route.spef SDC_FILE=flow/shift_repair.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl,6_3_eco_shift)
 
 # Detailed routing of a round's changed nets. A session that stops on a pin without access
@@ -212,7 +212,7 @@ $(BUILD)/6_4_trim_hold.odb: $(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco.spef $(ECO_INP
 	  ECO_SPEF=$(BUILD)/6_3_eco.spef ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,6_4_trim_hold)
 $(BUILD)/6_4_trim_shift.odb: $(BUILD)/6_4_trim_hold.odb $(ECO_INPUTS)
 	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=6_4_trim_hold ECO_OUT=6_4_trim_shift \
-	  ECO_SPEF=$(BUILD)/6_3_eco.spef SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) \
+	  ECO_SPEF=$(BUILD)/6_3_eco.spef SDC_FILE=flow/shift_repair.sdc ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl,6_4_trim_shift)
 $(BUILD)/6_4_trim.odb: $(BUILD)/6_4_trim_shift.odb flow/eco.tcl
 	$(call eco_route,6_4_trim_shift,6_4_trim)
@@ -436,7 +436,7 @@ $(BUILD)/eco_2_hold.odb: $(BUILD)/eco_2_setup.odb $(ECO_INPUTS)
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,eco_2_hold)
 $(BUILD)/eco_2_shift.odb: $(BUILD)/eco_2_hold.odb $(ECO_INPUTS)
 	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=eco_2_hold ECO_OUT=eco_2_shift $(ECO_FROZEN) \
-	  SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SDC_FILE=flow/shift_repair.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl,eco_2_shift)
 $(BUILD)/eco_3_route.odb: $(BUILD)/eco_2_shift.odb flow/eco.tcl
 	$(call eco_route,eco_2_shift,eco_3_route)
@@ -569,7 +569,7 @@ $(BUILD)/spare_2_hold.odb: $(BUILD)/spare_2_setup.odb $(ECO_INPUTS)
 	  ECO_SPEF=$(ECO_BUILD)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,spare_2_hold)
 $(BUILD)/spare_2_shift.odb: $(BUILD)/spare_2_hold.odb $(ECO_INPUTS)
 	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=spare_2_hold ECO_OUT=spare_2_shift $(SPARE_FROZEN) \
-	  ECO_SPEF=$(ECO_BUILD)/6_final.spef SDC_FILE=constraints/shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SPEF=$(ECO_BUILD)/6_final.spef SDC_FILE=flow/shift_repair.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl,spare_2_shift)
 $(BUILD)/spare_3_route.odb: $(BUILD)/spare_2_shift.odb flow/eco.tcl
 	$(call eco_route,spare_2_shift,spare_3_route)
@@ -592,7 +592,7 @@ $(BUILD)/spare_4_trim_hold.odb: $(BUILD)/spare_4_trim_setup.odb $(BUILD)/spare_3
 	  ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,spare_4_trim_hold)
 $(BUILD)/spare_4_trim_shift.odb: $(BUILD)/spare_4_trim_hold.odb $(ECO_INPUTS)
 	$(call stage,FLOW_CORNERS="slow fast" ECO_PHASE=shift ECO_IN=spare_4_trim_hold ECO_OUT=spare_4_trim_shift \
-	  $(SPARE_FROZEN) ECO_OPEN_HOLD=$(TRIM_HOLD_MARGIN) ECO_SPEF=$(BUILD)/spare_3_route.spef SDC_FILE=constraints/shift.sdc \
+	  $(SPARE_FROZEN) ECO_OPEN_HOLD=$(TRIM_HOLD_MARGIN) ECO_SPEF=$(BUILD)/spare_3_route.spef SDC_FILE=flow/shift_repair.sdc \
 	  ECO_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl,spare_4_trim_shift)
 $(BUILD)/spare_4_trim.odb: $(BUILD)/spare_4_trim_shift.odb flow/eco.tcl
 	$(call eco_route,spare_4_trim_shift,spare_4_trim)

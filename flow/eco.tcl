@@ -305,11 +305,31 @@ if {$phase in {setup hold}} {
 }
 
 # SHIFT CONSTRAINTS
-# The shift constraints hold test_mode's value on the clk_cfg mux's select pins and leave
-# the clock gates free, so that clk_scan reaches every register. Hold in the scan capture
-# cycle, between the cfg and clk_fast registers and from the ports, is then repaired on
-# clk_scan.
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so
+# test_mode is left free and the cfg mux's select pins take its test value instead. Hold
+# in the scan capture cycle, between the cfg and clk_fast registers and from the ports,
+# is then repaired on clk_scan.
 read_sdc $::env(SDC_FILE)
+proc source_port {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $inverted] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return "" }
+    if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+unset_case_analysis [get_ports test_mode]
+set mux [$block findInst u_clkrst.u_mux_cfg.u_mux]
+foreach iterm [$mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set origin [source_port [$iterm getNet]]
+  if {[lindex $origin 0] ne "test_mode"} continue
+  set_case_analysis [expr {[lindex $origin 1] ? 0 : 1}] [get_pins "u_clkrst.u_mux_cfg.u_mux/[[$iterm getMTerm] getName]"]
+}
 
 load_parasitics $spef
 open_hold_nets
