@@ -700,7 +700,7 @@ ECO2_LIST = eco/$(ECO2_NAME).list
 ECO2_START = $(SPARE_BUILD)/6_final.odb
 ECO2_THREADS ?= 8
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) RTL_FILES=$(ECO2_BUILD)/rtl_files.txt \
-	ROUTED=eco2_2_route THREADS=$(ECO2_THREADS)
+	ROUTED=eco2_4_route THREADS=$(ECO2_THREADS)
 
 .PHONY: eco2 eco2-source eco2-layout eco2-views eco2-checks eco2-commit-views eco2-faults
 eco2-source: $(ECO2_SRC)/patched
@@ -737,6 +737,18 @@ $(BUILD)/eco2_1_equiv.txt: $(BUILD)/eco2_1_metal.odb $(BUILD)/1_synth.v
 
 $(BUILD)/eco2_2_route.odb: $(BUILD)/eco2_1_equiv.txt flow/eco.tcl
 	$(call eco_route,eco2_1_metal,eco2_2_route)
+
+# The test_mode port buffer: in shift the port is free and switches, so the clock gate whose
+# test enable sat on the port net moves behind the nearest of its buffers, by a list of its own
+# on the routed database, and the two nets are routed again
+ECO2_PORT_LIST = eco/$(ECO2_NAME)_port.list
+$(eval $(call inputs_of,eco2_3_port,$(BUILD)/eco2_2_route.odb $(ECO2_PORT_LIST) flow/metal_eco.tcl flow/platform.tcl))
+$(BUILD)/eco2_3_port.odb: $(STAMPS)/eco2_3_port
+	$(call stage,ECO_START=$(BUILD)/eco2_2_route.odb ECO_LIST=$(ECO2_PORT_LIST) ECO_OUT=eco2_3_port \
+	  $(OPENROAD) flow/metal_eco.tcl,eco2_3_port)
+
+$(BUILD)/eco2_4_route.odb: $(BUILD)/eco2_3_port.odb flow/eco.tcl
+	$(call eco_route,eco2_3_port,eco2_4_route)
 
 # Deliberate faults of revision 2's register port, each applied to a copy of its sources, must
 # fail the test written for its outcome

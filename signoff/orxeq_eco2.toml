@@ -49,7 +49,8 @@ built = "$build/views/mask_list.txt"
 # The list moves five pins and uses no spare gate. A tie is counted as a cell only while it
 # drives a load, so the two ties that take their bit's gate count as added and the two that
 # leave it as removed. Its moves change six nets (eco1_net_9, eco1_net_12, two new tie nets and
-# two removed ones), and the bound leaves as many again for neighbours that the router moves.
+# two removed ones), and the port list's move two more (test_mode and net7134). The bound leaves
+# four for neighbours that the router moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
