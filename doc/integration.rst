@@ -623,9 +623,19 @@ input of the first rejected term moves to a net that already carries
 swap. No spare gate is used, so every cluster of the spare map stays free for
 the next fix. ``views/orxeq_eco2/spare_map.txt`` is the map to use from now on.
 
+Release 1.5.1 also moves the test enable of the clock gate ``_84916_`` off the
+``test_mode`` port net to the output of the nearest of the port's three
+buffers (``eco/orxeq_eco2_port.list``), since the port is free in the shift
+constraints and must meet a buffer before any logic. The rerouted ``test_mode``
+net runs up to M6, so the masks that differ from release 1.4's are M1 to M6
+and V1 to V5.
+
 The abstract is equal to release 1.4's to the byte. The timing models are
 rebuilt from the level's database and committed in ``views/orxeq_eco2/``. They
-have release 1.4's arcs, and 144 of their values differ from release 1.4's, by
-at most 0.004 ps, from the extraction of the rerouted nets. The clock
+have release 1.4's arcs, and 7,646 of their values differ from release 1.4's.
+The arcs of ``test_mode`` moved by up to 8.0 ps in the shift models and 1.3 ps
+in the functional ones, and those of ``scan_out[0]``, a neighbour of the
+rerouted net, by up to 1.3 ps. Every other value moved by at most 0.07 ps, from
+the extraction of the rerouted nets. The clock
 latencies, scan chains, keep-out and power grid given above hold for
 revision 2.
