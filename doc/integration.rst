@@ -322,7 +322,11 @@ of 3 ns in and out against clk_scan, with the same drivers and loads as in func
 (``constraints/shift.sdc``). ``scan_en`` is left free, so that both the shift
 and the capture paths are timed. The clk_cfg tree is balanced against the mean
 clk_fast register arrival at SS in test mode, and the clk_fast insertion in
-shift is given in the latency table above.
+shift is given in the latency table above. With these constraints every register data
+pin and SRAM input has a setup and a hold check in shift. In run release-8 the
+worst shift hold was +18.0, +16.3 and +8.3 ps at SS, TT and FF on release 1.1,
+and +19.7, +18.2 and +7.4 ps on release 1.5.1, and the worst shift setup over
+4.4 ns at SS on every level.
 
 Hand-off views
 --------------

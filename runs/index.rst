@@ -329,3 +329,31 @@ routing stages.
      - 0
      - 7,735.0 (cell area, sign-off)
      - :doc:`eco2`
+   * - shift-1
+     - the shift phase of release 1.1's first ECO round, with the flow and
+       constraints of commit ad3a758 on release-8's ``6_3_eco_hold.odb``
+     - ECO shift phase only; 56 hold buffers, against 57 with the mended
+       constraints in the flow
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`shift`
+   * - release-8
+     - commit fc1072d, then ba40bc7 for the spare level and revision 2, one
+       ``make signoff THREADS=14`` in one build of a clean clone, five levels,
+       with the shift constraints that time every register
+     - whole sign-off run of all five: SIGNOFF PASS the grade and release
+       1.5.1, OPEN the spare-cell base, and FAIL release 1.1 and 1.2 on the
+       pending ``port_buffers`` alone; own checks passed on all five; the
+       first four levels' views, and their recorded figures but the counts of
+       exceptions and timed endpoints, as in release-7
+     - +12.3, +12.1, +5.3, +13.1 and +13.1 (clk_fast, SS, sign-off)
+     - 0
+     - +8.3, +8.1, +5.3, +7.4 and +7.4 (FF, sign-off, both modes)
+     - 0
+     - 0
+     - 7,519.8, 7,528.8, 7,702.9, 7,735.0 and 7,735.0 (cell area, sign-off)
+     - :doc:`signoff`, :doc:`shift`

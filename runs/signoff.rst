@@ -681,3 +681,136 @@ stopped once when memory ran out (above), then run again after them. CI
 (``.ci/run``) on a clean clone of commit 142cb2d with an empty ``HOME``, beside
 release-7, gave 32 passed and 0 failed in 36 minutes. The six new steps of the
 spare level took 4.3 minutes of it.
+
+Release-8: every level with the shift constraints that time every register
+--------------------------------------------------------------------------
+
+Release-8 rebuilt all five levels in one empty build folder of a clean clone
+and signed each off with ``constraints/shift.sdc`` holding the clk_cfg mux's
+select pins in place of ``test_mode`` (``runs/shift.rst``). The clone was made
+at commit ad3a758 at 12:19, and ``make build/orxeq/6_2_route.odb THREADS=14``
+and the grade's source and routed stage (``GRADE_THREADS`` 8) ran first, while
+the constraints were mended. None of those stages reads the shift constraints
+or any file that the later commits change. At 12:57 the clone took the commits
+up to 49495c9 and ``make signoff THREADS=14`` started. It was stopped at 13:04,
+once the shift phase of release 1.1's first ECO round had put in 57 hold
+buffers against the released 56 (run shift-1). The clone took commit fc1072d,
+the ECO stages' outputs were removed, and ``make signoff THREADS=14`` started
+again at 13:05, from the routed stages. At 13:58, before revision 2's stages
+and the spare level's sign-off run, the clone took commits ba40bc7 (the ``test_mode`` port
+move of release 1.5.1) and 832cbf4 (``signoff/pending``). Revision 2's rebuilt
+views were copied into the clone's ``views/orxeq_eco2/`` before its sign-off
+run, while a sign-off slot was held for it, and are committed as they were
+built.
+
+The sign-off runs ended:
+
+::
+
+    SIGNOFF FAIL orxeq (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF FAIL orxeq_eco1 (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF PASS orxeq_1200: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF OPEN orxeq_spare (not signed off): 29 passed; open: electrical; not applicable: lock, antenna, levels, record
+    SIGNOFF PASS orxeq_eco2: 30 passed; not applicable: lock, antenna, levels, record
+
+The runs of release 1.1 and 1.2 finished before ``signoff/pending`` held
+their row. Their one failed item is the one that the row lists.
+
+Against release-7 (run eco2-1 for revision 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - orxeq
+     - orxeq_eco1
+     - orxeq_1200
+     - orxeq_spare
+     - orxeq_eco2
+   * - ``electrical``
+     - ``port_buffers`` on ``test_mode`` (pending)
+     - ``port_buffers`` on ``test_mode`` (pending)
+     - 13 of 13
+     - ``port_buffers`` on ``test_mode`` (pending)
+     - 13 of 13
+   * - setup, func SS
+     - +12.3 ps
+     - +12.1 ps
+     - +5.3 ps
+     - +13.1 ps
+     - +13.1 ps
+   * - hold, func SS / FF
+     - +21.0 / +8.3 ps
+     - +21.7 / +8.1 ps
+     - +16.5 / +5.5 ps
+     - +23.4 / +7.4 ps
+     - +23.0 / +7.4 ps (+23.4 / +7.4)
+   * - hold, shift SS / TT / FF
+     - +18.0 / +16.3 / +8.3 ps
+     - +18.2 / +17.1 / +8.1 ps
+     - +12.0 / +12.9 / +5.3 ps
+     - +19.7 / +18.3 / +7.4 ps
+     - +19.7 / +18.2 / +7.4 ps (+19.7 / +18.3 / +7.4)
+   * - setup, shift SS
+     - +4,552.1 ps
+     - +4,551.7 ps
+     - +4,405.3 ps
+     - +4,553.6 ps
+     - +4,553.7 ps
+   * - timed endpoints (release-7)
+     - 38,679 (38,634)
+     - 38,679 (38,634)
+     - 39,790 (39,743)
+     - 38,679 (38,634)
+     - 38,679 (38,634)
+   * - clk_scan port registers within 500 ps of the mean, SS
+     - 7,387
+     - 7,387
+     - 7,608
+     - 7,387
+     - 7,387
+   * - ``frozen``, nets rerouted
+     - not applicable
+     - 7 of 7, 375
+     - not applicable
+     - 7 of 7, 1,452
+     - 7 of 7, 8 (6)
+
+Each figure but those marked equals release-7's, and revision 2's eco2-1's in
+brackets.
+
+The final databases of releases 1.1, 1.2, 1.3.1 and 1.4 were rebuilt as
+before: their committed views compared equal, and every figure that
+``--record`` wrote to ``runs/signoff.csv`` for them is unchanged but
+``exceptions`` (12 to 13, the second case analysis) and ``timed_endpoints``
+(38,634 to 38,679, and 39,743 to 39,790 on the grade). In shift, the worst
+hold paths at every corner are those of release-7, from ``scan_in`` into the
+first flop of a chain at SS and TT, and between chain neighbours at FF.
+
+After the sign-off runs, ``make signoff`` ran the own checks of every level,
+and all passed: ``checks passed`` for release 1.1, the ECO and the grade,
+``spare checks passed`` and ``revision 2 checks passed``. The shift timing
+check found no register data pin or SRAM input without a setup and a hold check
+on any of the five (150 tie-clocked spare flip-flops on the spare levels), and
+the model check held every model within 2.9 ps of flat timing, 222 ports in
+shift (``test_mode`` among them) and 221 in func. ``make signoff`` then
+ended with exit 1, from the two failed runs. It took 152 minutes from its
+restart at 13:05 and 198 from the clone. The peak memory in use was 45.7 GB of
+47 (``build/memory_peak.txt``), at 13:53, with the ECO's and the grade's
+sign-off runs in their first checks, the spare level's first stages and
+release 1.1's own checks side by side.
+
+CI (``.ci/run``) on a clean clone of commit 832cbf4 with an empty ``HOME``,
+beside release-8, gave 42 passed and 0 failed in 31.9 minutes.
+
+The release runs of the two signed-off levels, ``signoff run
+signoff/NAME.toml --release`` on release-8's build from the project's folder,
+the locked limits beside it and the figures of commit ad16bb2 in
+``runs/signoff.csv``, ended as below, each with lock, record (19 of 19) and
+the committed views compared. CI on a clean clone of commit ad16bb2 ran beside
+them and gave 42 passed and 0 failed in 35.0 minutes.
+
+::
+
+    SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS orxeq_eco2: 32 passed; not applicable: antenna, levels

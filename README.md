@@ -8,13 +8,24 @@ recursion in FP32, and filters the captured observation with those taps for the
 EVM and ACLR metrics block. It is one flat ASAP7 level of about 50,000 placed
 cells and 11 SRAM macros, closed at 1.125 GHz at SS 0.63 V 100 C with 5% OCV.
 
+Release 1.5.1 is release 1.5 with shift constraints that time every register.
+`constraints/shift.sdc` holds the test value on the two select pins of the
+clk_cfg mux and leaves `test_mode` and the clock gates free, so that clk_scan
+reaches every register and SRAM in sign-off's shift timing and in the shift
+budgets that the chip reads. With `test_mode` free in shift, its port must
+meet a buffer before any logic. In release 1.5 the test enable of one clock
+gate sat on the port net, and it moves behind the nearest of the port's three
+buffers, in metal and via layers only (`eco/orxeq_eco2_port.list`). The grade
+needs no change (`runs/shift.rst`).
+
 Release 1.5 is revision 2, `orxeq_eco2`, made in metal and via layers only on
 release 1.4's final database: a `CTRL` write without a command bit now sets
 `CMD_REJECTED` (and raises `cfg_irq` where its enable is set), and `CONFIG`
 bits 7:4 read 2. Every cell of release 1.4, fill included, keeps its master and
-place, so release 1.4's base-layer masks serve, and seven metal and via masks
-change. The change is five pin moves of a committed list, and no spare gate is
-needed (`runs/eco2.rst`).
+place, so release 1.4's base-layer masks serve. The change is five pin moves of
+a committed list, and no spare gate is needed (`runs/eco2.rst`). With release
+1.5.1's port move, eleven metal and via masks differ from release 1.4's (M1 to
+M6 and V1 to V5).
 
 Release 1.4 adds the spare-cell base `orxeq_spare`: revision 1 at 1,125 MHz,
 as in release 1.2, with 75 clusters of unused cells over the standard-cell area
@@ -61,99 +72,93 @@ to their other ties, 0.4 to 1.6 µm away.
 
 ## Status
 
-Release 1.5 is commit 9b87e84 with the records that follow it. It holds five
-levels, each with its own sign-off configuration, and all five are signed off.
-The first four were signed off in run release-7 from a clean checkout (below),
-and their sources and stage scripts have not changed since. Revision 2,
-`orxeq_eco2`, was built on release-7's build of release 1.4 and signed off in
-run eco2-1. One clean five-level `make signoff` from a clone of the release
-commit, the release run of release 1.5, is still open: it takes about four
-and a half hours and is run on its own, with nothing heavy beside it.
+Release 1.5.1 is commit 85c330e, whose committed views are those of run
+release-8, with the records that follow it. It holds five levels, each with its
+own sign-off configuration, and every level was rebuilt and signed off with
+the shift constraints that reach every register in run release-8, one `make signoff THREADS=14` in one build folder (`runs/signoff.rst`,
+Release-8). Release 1.5.1 and the grade are signed off. Releases 1.1, 1.2 and
+1.4 fail one item under these constraints, `port_buffers` on `test_mode`, which
+stands in `signoff/pending`: their databases start the later levels and stay as
+built, and release 1.5.1 mends it.
 
 | Level | What it is | Configuration | Database | Status |
 |---|---|---|---|---|
-| `orxeq` | release 1.1, revision 0 at 1,125 MHz, rebuilt unchanged by `make` | `signoff/orxeq.toml` | `build/orxeq/6_final.odb` | SIGNOFF PASS, run release-7 |
-| `orxeq_eco1` | release 1.2, revision 1 at 1,125 MHz, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-7 |
-| `orxeq_1200` | release 1.3, revision 1 at 1,200 MHz, built from its own copy of the sources | `signoff/orxeq_1200.toml` | `build/orxeq_1200/6_final.odb` | SIGNOFF PASS, run release-7 |
-| `orxeq_spare` | release 1.4, revision 1 at 1,125 MHz with 75 spare clusters and the revision on tie cells, on release 1.2's final database | `signoff/orxeq_spare.toml` | `build/orxeq_spare/6_final.odb` | SIGNOFF PASS with `frozen` passed, run release-7 |
-| `orxeq_eco2` | release 1.5, revision 2 at 1,125 MHz, a metal-only ECO on release 1.4's final database | `signoff/orxeq_eco2.toml` | `build/orxeq_eco2/6_final.odb` | SIGNOFF PASS with `frozen` passed (`base_layers` kept), run eco2-1 |
+| `orxeq` | release 1.1, revision 0 at 1,125 MHz, rebuilt unchanged by `make` | `signoff/orxeq.toml` | `build/orxeq/6_final.odb` | pending `port_buffers` (SIGNOFF FAIL on that item alone), run release-8 |
+| `orxeq_eco1` | release 1.2, revision 1 at 1,125 MHz, the functional ECO on release 1.1's final database | `signoff/orxeq_eco1.toml` | `build/orxeq_eco1/6_final.odb` | pending `port_buffers` (SIGNOFF FAIL on that item alone, `frozen` passed), run release-8 |
+| `orxeq_1200` | release 1.3.1, revision 1 at 1,200 MHz, built from its own copy of the sources | `signoff/orxeq_1200.toml` | `build/orxeq_1200/6_final.odb` | SIGNOFF PASS, run release-8 |
+| `orxeq_spare` | release 1.4, revision 1 at 1,125 MHz with 75 spare clusters and the revision on tie cells, on release 1.2's final database | `signoff/orxeq_spare.toml` | `build/orxeq_spare/6_final.odb` | pending `port_buffers` (SIGNOFF OPEN, `frozen` passed), run release-8 |
+| `orxeq_eco2` | release 1.5.1, revision 2 at 1,125 MHz, metal-only on release 1.4's final database, with the `test_mode` port buffer | `signoff/orxeq_eco2.toml` | `build/orxeq_eco2/6_final.odb` | SIGNOFF PASS with `frozen` passed (`base_layers` kept), run release-8 |
 
-Run eco2-1 applied the list of commit c6c89b9 to the final database of run
-release-7's spare level, routed it and built its views, and its sign-off run,
-with commit 9b87e84's configuration, ended:
+The sign-off runs of run release-8 ended:
 
-    PASS  frozen       7 of 7 items passed, 211 s
-    PASS  faults       3 of 3 items passed, 1587 s
-    SIGNOFF PASS orxeq_eco2: 31 passed; not applicable: antenna, levels, record
-
-Its release run (`signoff run signoff/orxeq_eco2.toml --release` on the same
-build, from the project's folder with the lock beside it) ended `SIGNOFF PASS
-orxeq_eco2: 32 passed; not applicable: antenna, levels`, with the lock, the
-record and the 13 committed views compared.
-
-The level's own checks were run one by one on that build, as `make
-eco2-checks` runs them: `make checks` on the level (four-state run expecting
-revision 2, scan shift through all 16 chains, clocks, Vt, models, floorplan),
-the spare check with the list, its two faults, and the mask list. All passed.
-Its worst slacks, clock, IR drop and power figures are release 1.4's as
-reported, its abstract is release 1.4's to the byte, and its mask list names
-M1 to M4 and V1 to V3 and no base layer (`runs/eco2.rst`).
-
-The four earlier levels:
-
-One `make signoff THREADS=14` from a clean checkout of commit f7b0856, with an
-empty build folder (run release-7), rebuilt release 1.1 to GDS, built the ECO
-on its final database, the spare-cell base on the ECO's and the grade beside
-them. About 25 minutes in, long before the spare level was built, its checkout
-took commits 325304d and 142cb2d, which change only the spare level's
-committed views and sign-off goals. The sign-off runs of the ECO and the grade
-inside it were ended by the kernel's out-of-memory killer, after a release run
-had been started beside three sign-off runs and the spare level's routing. They
-were run again in the same build with the same command. The runs that count
-ended:
-
-    SIGNOFF PASS orxeq: 29 passed; not applicable: lock, frozen, antenna, levels, record
-    SIGNOFF PASS orxeq_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF FAIL orxeq (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF FAIL orxeq_eco1 (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, levels, faults, record
     SIGNOFF PASS orxeq_1200: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
-    SIGNOFF PASS orxeq_spare: 30 passed; not applicable: lock, antenna, levels, record
-    checks passed (make checks, release 1.1)
-    checks passed (make eco1-checks, the ECO)
-    checks passed (make grade-checks, the grade)
-    spare checks passed (make spare-checks, the spare-cell base, run again as below)
+    SIGNOFF OPEN orxeq_spare (not signed off): 29 passed; open: electrical; not applicable: lock, antenna, levels, record
+    SIGNOFF PASS orxeq_eco2: 30 passed; not applicable: lock, antenna, levels, record
 
-The spare level's own checks failed inside `make signoff` on two faults of the
-project's scripts, not of the design: the four-state run got its list of
-models with line breaks, and the clock check stopped at the first spare
-flip-flop, whose clock pin is on a tie cell. Both were fixed (commits b8b7148
-and 0a34c3a), and `make spare-checks` ran again on release-7's build.
+The runs of release 1.1 and 1.2 started before `signoff/pending` held their
+row. Their one failed item is the one that the row lists, `port_buffers: 1
+ports meet logic with no buffer or pad between: test_mode`.
 
-The final databases of release 1.1, the ECO and the grade are equal to the
-byte to release-6's, and so are their views, so release 1.1, 1.2 and 1.3.1
-build unchanged. The spare level's final database is equal to the byte to that
-of run spare-3, on which its views, picture and rehearsals were made. The
-recorded figures of the three earlier levels (`runs/signoff.csv`) came out
-unchanged, and the spare level has its own row. `lock` is not applicable in a
-checkout that has no locked limits beside it. The project's own checks passed
-on all four databases: the four-state reset run (on each level's RTL and
-bench), the scan shift through all 16 chains, clock insertion and skew in both
-modes at SS and FF, the Vt share, the floorplan check and the model check, and
-on the spare level the spare check.
+Every level's setup and hold slack is met in both modes at SS, TT and FF. The
+shift hold figures of every level are those of run release-7 (of run eco2-1
+for revision 2) to 0.1 ps, so the registers that the earlier shift constraints
+left untimed are not the worst in any corner (`runs/shift.rst`). For releases
+1.1, 1.2, 1.3.1 and 1.4, every figure that sign-off records came out as in run
+release-7 but the counts of exceptions and timed endpoints, which the
+constraints change (one case analysis more, 45 and 47 more timed endpoints),
+and their committed views were rebuilt equal (`rebuilt`). The project's own checks passed on all five
+databases in the same run: the four-state reset run, the scan shift through all
+16 chains, clocks in both modes, the Vt share, the shift timing check (no
+register data pin or SRAM input without a setup and a hold check in shift), the
+model check and, on the spare levels, the spare check with its faults and the
+mask list.
 
-The release runs, `signoff run signoff/NAME.toml --release` on release-7's
-build from the project's folder (the locked limits beside it, the recorded
-figures in place), compared the lock, the record and the committed views, and
-ended:
+The release runs, `signoff run signoff/NAME.toml --release` on run
+release-8's build from the project's folder with the locked limits beside it
+and the recorded figures of commit ad16bb2, compared the lock, the record and
+the committed views, and ended:
 
-    SIGNOFF PASS orxeq: 31 passed; not applicable: frozen, antenna, levels
-    SIGNOFF PASS orxeq_eco1: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS orxeq_1200: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF PASS orxeq_spare: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS orxeq_eco2: 32 passed; not applicable: antenna, levels
 
-Their records are in `runs/signoff.rst` (Release-7) and `runs/spare.rst`.
+CI (`.ci/run`, which calls `make ci`) on a clean clone of commit ad16bb2 with
+an empty `HOME`, beside those two release runs, gave 42 passed, 0 failed in
+35.0 minutes.
 
-CI (`.ci/run`, which calls `make ci`) on a clean clone of commit 9b87e84 with
-an empty `HOME`, run alone on the machine, gave 39 passed, 0 failed in 32.6
-minutes; the seven revision 2 steps took 5.0 minutes of it.
+### What changed in release 1.5.1
+
+The shift constraints held `test_mode` at 1 on its port, which holds the test
+enable of every clock gate at 1, and OpenSTA passes no clock edge through such
+a gate. Sign-off's shift timing and the chip's shift budgets therefore covered
+only the registers outside the gates (ORXEQ specification, Modes).
+
+- `constraints/shift.sdc` holds `u_clkrst.u_mux_cfg.u_mux/A2` at 0 and `B2` at
+  1, each with its reason, and leaves `test_mode` free.
+- `make check-shift-timed` reads a database with the shift constraints as
+  sign-off does and fails if any register data pin or SRAM input lacks a setup
+  or a hold check. It runs in CI on the placements of release 1.1 and the grade
+  and in `make checks` on every final database, and `make
+  check-shift-timed-fault` (in CI) sees it fail on a copy of the constraints
+  with the case on the port: 12,956 pins untimed at release 1.1's placement and
+  13,351 on its final database, against 0 with the committed file.
+- The flow's shift repair sessions read `flow/shift_repair.sdc`, the commands
+  of the earlier constraints, and lift the case before they time anything, as
+  they did. With the mended file their port budgets move by about 2 ps, and
+  release 1.1's first ECO round put in 57 hold buffers where the released
+  database has 56, so make would no longer rebuild the databases that the ECO
+  levels start from. Views, own checks and sign-off read the committed
+  constraints.
+- With `test_mode` free, the port switches in shift, and sign-off's
+  `electrical` asks for a buffer between it and any logic. The port net drove
+  three BUFx16f and the `SE` pin of the clock gate `_84916_`. Release 1.5.1
+  moves that pin to `net7134`, the output of the nearest buffer, by
+  `eco/orxeq_eco2_port.list` with `flow/metal_eco.tcl` on the level's routed
+  database (stages `eco2_3_port` and `eco2_4_route`). No cell changes, so the
+  level stays in metal and via layers. The rerouted `test_mode` net runs up
+  to M6, so the mask list now names M1 to M6 and V1 to V5, and no base layer.
+  The grade's port net holds only buffers.
 
 ### What changed in release 1.5
 
@@ -341,18 +346,39 @@ integration notes (`doc/integration.rst`); a directed test written from the
 interface specification (`tests/directed/`); the functional ECO of revision 1
 and tests of all its specified outcomes; the 1,200 MHz grade; the spare-cell
 base with its spare check, spare map and the two metal-only rehearsals
-(`runs/spare.rst`); and revision 2 as a metal-only ECO, with its tests and
+(`runs/spare.rst`); revision 2 as a metal-only ECO, with its tests and
 faults, ECO list, spare check with the list, mask list and timing of the new
-loads (`runs/eco2.rst`).
+loads (`runs/eco2.rst`); and shift constraints that time every register, with
+their check and its fault, and the `test_mode` port buffer of release 1.5.1
+(`runs/shift.rst`).
 
-Open: the release run of release 1.5, one uninterrupted `make signoff` of all
-five levels from a clean clone of the release commit with an empty build
-folder. Until it has run, revision 2's figures come from run eco2-1, built on
-run release-7's release 1.4, and the release runs (`--release`) of the four
-earlier levels are those made on release-7's build. `signoff/pending` is empty.
+Open:
+
+- `port_buffers` on `test_mode` at releases 1.1, 1.2 and 1.4 (`signoff/pending`).
+  Their port net reaches the test enable of `_84916_` beside its buffers. Each
+  of these databases starts a later level, and mending it would change the
+  base of release 1.5.1, so they stay as built.
+- One uninterrupted `make signoff` from a clean clone of the release commit
+  with an empty build folder. Run release-8 built every level in one build of
+  a clean clone, but its first stages ran before the last commits and it was
+  restarted once (`runs/signoff.rst`, Release-8). Release runs (`--release`)
+  were made on its build for release 1.5.1 and the grade only.
+- The flow's shift repair sessions take their port budgets while
+  `flow/shift_repair.sdc` holds `test_mode` at 1, that is from the registers
+  outside the clock gates, about 2 ps from the budgets of the committed
+  constraints, and lift the case before they time and repair. This keeps make
+  rebuilding the released databases; sign-off, with the committed constraints,
+  times the result.
 
 Weaknesses that pass their limits:
 
+- The shift timing check holds register data pins and SRAM inputs only. The
+  enables of the clock gates and the asynchronous pins of the reset
+  synchronizers are left to sign-off's gating and recovery slack, and the
+  check does not look at mode func.
+- Run release-8 peaked at 45.7 GB of memory in use on a 47 GB machine, with
+  two sign-off runs, the spare level's stages and release 1.1's own checks side
+  by side.
 - The spare-cell base has 75 clusters, 1,650 cells and 191.4 µm² (0.79 points
   of utilization), where the plan estimated 45 to 60 clusters and 0.5 to 0.6
   points, because every row site must have each spare type, not only a
@@ -417,9 +443,11 @@ Weaknesses that pass their limits:
 ## Targets
 
 Release 1.2's figures are those of the ECO `orxeq_eco1`, the grade's those of
-`orxeq_1200`, both from run release-6 (commit 2c391c4), which gave every
-figure of run release-5 again from the same databases: the sign-off run unless
-the source says otherwise. The grade's limits are the same but for the periods,
+`orxeq_1200`, both from run release-8 (commit fc1072d, with the shift
+constraints that time every register), which gave every figure of runs
+release-5 to release-7 again from the same databases but the shift timing
+rows and the counts of timed endpoints: the sign-off run unless the source
+says otherwise. The grade's limits are the same but for the periods,
 the crossing bound and the SRAM power figures.
 
 | Target | Limit | Release 1.2 (1,125 MHz) | Grade `orxeq_1200` (1,200 MHz) | Source |
@@ -429,7 +457,9 @@ the crossing bound and the SRAM power figures.
 | Output rate (interval × lanes) | at most 33 | 16 × 2 = 32 | 16 × 2 = 32 | bench workload run, sign-off `goals` |
 | Setup WNS, func, 5% OCV | 0 ps | SS +12.1, TT +150.7, FF +227.1 ps | SS +5.3, TT +121.8, FF +182.8 ps | sign-off `slack` |
 | Hold WNS, func | 0 ps | SS +21.7, TT +18.5, FF +8.1 ps | SS +16.5, TT +15.0, FF +5.5 ps | sign-off `slack` |
-| Hold WNS, shift (scan capture included) | 0 ps | SS +18.2, TT +17.1, FF +8.1 ps | SS +12.0, TT +12.9, FF +5.3 ps | sign-off `slack` |
+| Setup WNS, shift, every register | 0 ps | SS +4,551.7, TT +5,087.9, FF +5,387.5 ps | SS +4,405.3, TT +4,969.1, FF +5,284.0 ps | sign-off `slack`, run release-8 |
+| Hold WNS, shift, every register (scan capture included) | 0 ps | SS +18.2, TT +17.1, FF +8.1 ps | SS +12.0, TT +12.9, FF +5.3 ps | sign-off `slack`, run release-8 |
+| Register data pins and SRAM inputs without a check in shift | none | 0 of 22,882 | 0 of 23,545 | own checks (`check-shift-timed`), run release-8 |
 | Crossing and reset bound | one clk_fast period | 888.889 ps | 833.333 ps | sign-off `sdc` |
 | Slew | 320 ps | worst 285.7 ps at SS, no pin over | worst 287.7 ps at SS, 290.9 ps at FF, no pin over | sign-off `electrical` |
 | Insertion delay at SS, routed | 350 ps clk_fast, 420 ps divided | 334.7 / 343.1 / 329.5 ps | 345.8 / 343.9 / 335.7 ps | own checks |
@@ -449,9 +479,10 @@ the crossing bound and the SRAM power figures.
 | Mutants | 85% of 30, 70% of 20 control | 100%, 85% | 100%, 85% | sign-off `mutants` |
 | ECO: cells added, removed, moved | at most 160, 34, 0 | 142, 34, 0 | not applicable | sign-off `frozen`, `goals` |
 
-Release 1.4 keeps release 1.2's targets, and its figures (run release-7) are
-release 1.2's within the table of `runs/spare.rst`: setup SS +13.1 ps, hold FF
-+7.4 ps in both modes, slew within 320 ps, clk_fast insertion 335.8 ps and
+Release 1.4 keeps release 1.2's targets, and its figures (run release-7, and
+again in run release-8 with the mended shift constraints) are release 1.2's
+within the table of `runs/spare.rst`: setup SS +13.1 ps, hold FF +7.4 ps in
+both modes, hold SS +19.7 ps and TT +18.3 ps in shift, slew within 320 ps, clk_fast insertion 335.8 ps and
 skew at most 63.1 ps at SS, IR drop 2.26% on VDD, 59.8 mW. Its own targets:
 
 | Target | Limit | Release 1.4 | Source |
@@ -467,21 +498,23 @@ skew at most 63.1 ps at SS, IR drop 2.26% on VDD, 59.8 mW. Its own targets:
 | Loss of a worst slack against release 1.2 | explained beyond 3 ps | at most 0.7 ps (FF hold) | sign-off `slack` |
 | Abstract | release 1.2's | equal to the byte | `rebuilt` |
 
-Release 1.5 keeps release 1.4's targets, and its sign-off figures (run
-eco2-1) are release 1.4's: setup SS +13.1 ps, hold SS +23.4 and FF +7.4 ps in
-func, FF +7.4 ps in shift, clock skew 97.5 ps, clock-pin slew 52.1 ps, IR drop
-2.26%, 59.765 mW. Its own targets:
+Release 1.5.1 keeps release 1.4's targets, and its sign-off figures (run
+release-8) are release 1.4's but for 0.4 ps of func hold at SS: setup SS
++13.1 ps, hold SS +23.0 and FF +7.4 ps in func, SS +19.7, TT +18.2 and FF
++7.4 ps in shift, clock skew 97.5 ps, clock-pin slew 52.1 ps, IR drop 2.26%,
+59.765 mW. Its own targets:
 
-| Target | Limit | Release 1.5 | Source |
+| Target | Limit | Release 1.5.1 | Source |
 |---|---|---|---|
 | Cells moved, resized | 0 | 0, 0 | sign-off `frozen`, `goals` |
 | Cells added, removed | the list's ties: 2, 2 | 2, 2 | sign-off `frozen`, `goals` |
-| Nets rerouted | the list's 6, with as many again: at most 12 | 6 | sign-off `frozen`, `goals` |
+| Nets rerouted | the lists' 8, with 4 for neighbours: at most 12 | 8 | sign-off `frozen`, `goals` |
+| Ports on logic without a buffer | none | 0 (`test_mode` behind `wire7167`) | sign-off `electrical` |
 | Base layers | unchanged | 0 changes; no base layer in the mask list | sign-off `frozen`, mask list |
 | Spare gates used | the list's count | 0 | spare check |
 | Revision from the ties | 2 | 2 | spare check, sign-off `gatesim` |
-| Loss of a worst slack against release 1.4 | explained beyond 3 ps | 0 | sign-off `slack` |
-| Endpoints behind a net that gained a load | non-negative | `CMD_REJECTED` setup SS +198.2 to +125.4 ps, hold unchanged | `make eco2-load-slack` |
+| Loss of a worst slack against release 1.4 | explained beyond 3 ps | 0.4 ps (func hold at SS) | sign-off `slack` |
+| Endpoints behind a net that gained a load from the revision list | non-negative | `CMD_REJECTED` setup SS +198.2 to +125.4 ps, hold unchanged (run eco2-1) | `make eco2-load-slack` |
 | Abstract | release 1.4's | equal to the byte | `rebuilt` |
 
 ## Rebuild
@@ -497,27 +530,31 @@ free slot (`scripts/signoff_slot.sh`), and the peak memory in use on the
 machine during the run is written to `build/memory_peak.txt`. `make` alone
 builds release 1.1's database and views as before. `make eco1` builds the ECO,
 `make spare` the spare-cell base, `make eco2` revision 2 and `make grade` the
-grade, each applying its patches to a copy in its own `src/`. Revision 2's
-own stages take about 15 minutes once release 1.4 is built (run eco2-1: the
-list 9 s, `equiv` 38 s, routing 552 s, the final stage and GDS 2 minutes, the
-views 4 minutes with 6 sessions side by side), and its sign-off run 43
-minutes, 26 of them in its faults. A clean five-level `make signoff` is
-expected to take about four and a half hours; it has not been run yet. Note
-that `make -n signoff` is not a dry run: its recipe is one shell line that
-calls make, so make runs it, and the sign-off runs in it start for real (with
-the sub-makes dry, so the own checks and the sign-off faults that call make
-fail).
-Run release-7 took 243 minutes with `THREADS=14` on 15 cores, with CI beside it
-for its first 36 minutes and two extra sign-off runs (above) beside its last
-hour: release 1.1 reached its views after about 70 minutes, the ECO after
-about 100, and the spare level's flow took about 75 minutes, 40 of them in its
-first detailed routing. The ECO's, the spare level's and the grade's stages run
-with their own thread counts (`ECO_THREADS`, `SPARE_THREADS`, `GRADE_THREADS`,
-8 each), so that their routing repeats whatever release 1.1 is built with.
-Detailed routing peaks at about 11 GB of memory for release 1.1 and 10 GB for
-the other levels, and a sign-off run at about 10 GB: three sign-off runs beside
-a routing run and a fourth sign-off ran out of memory in release-7, which is
-why `make signoff` now holds them to two slots.
+grade, each applying its patches to a copy in its own `src/`. The ECO, trim
+and spare sessions' shift repair phases read `flow/shift_repair.sdc`, the
+commands with which every level's database was repaired, so that make
+rebuilds those databases. Everything else reads `constraints/shift.sdc`.
+Revision 2's own stages take about 25 minutes once release 1.4 is built (run
+release-8: the list 7 s, `equiv` 30 s, routing 473 s, the port move
+6 s and its routing 584 s, the final stage and GDS 1.5 minutes, the views 4
+minutes with 6 sessions side by side), and its sign-off run 24 minutes, 14 of
+them in its faults. Note that `make -n signoff` is not a dry run: its recipe
+is one shell line that calls make, so make runs it, and the sign-off runs in
+it start for real (with the sub-makes dry, so the own checks and the sign-off
+faults that call make fail).
+
+Run release-8 took 198 minutes with `THREADS=14` on 15 cores from the clone to
+the last own check, 152 of them in `make signoff` from the routed stages
+(`runs/signoff.rst`, Release-8), with CI beside it twice. Release 1.1 reached
+its views after about 70 minutes, and the spare level's flow took about 35.
+The ECO's, the spare level's, revision 2's and the grade's stages run with
+their own thread counts (`ECO_THREADS`, `SPARE_THREADS`, `ECO2_THREADS`,
+`GRADE_THREADS`, 8 each), so that their routing repeats whatever release 1.1
+is built with. Detailed routing peaks at about 11 GB of memory for release 1.1
+and 10 GB for the other levels, and a sign-off run at about 10 GB. Three
+sign-off runs beside a routing run and a fourth ran out of memory in run
+release-7, which is why `make signoff` holds them to two slots; run release-8
+still peaked at 45.7 GB of 47.
 
 ## Hand-off views
 
@@ -560,7 +597,7 @@ model pair at the ports against flat timing of the same database.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it and the floorplan check; for the ECO, its unit and directed tests, the faults of revision 1 and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, the faults of revision 1, `signoff run --only design,bench`, and its flow through placement with `signoff run --early` and the floorplan check, beside release 1.1's; for the spare-cell base, its register unit test, directed test and four-state run, `signoff run --only lock,design,bench` on its copy, and the spare check with its two faults on release 1.1's scan-stitched placement; for revision 2, its register unit test, directed test and four-state run, its two faults, `signoff run --only lock,design,bench` on its copy, and the mask list's fault |
+| `make ci` | the test command: model, unit and directed tests, the four-state reset run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on it, the floorplan check and the shift timing check with its fault; for the ECO, its unit and directed tests, the faults of revision 1 and `signoff run --only design,bench` on the patched copy; for the grade, its FIR, spectral and directed tests, the faults of revision 1, `signoff run --only design,bench`, and its flow through placement with `signoff run --early`, the floorplan check and the shift timing check, beside release 1.1's; for the spare-cell base, its register unit test, directed test and four-state run, `signoff run --only lock,design,bench` on its copy, and the spare check with its two faults on release 1.1's scan-stitched placement; for revision 2, its register unit test, directed test and four-state run, its two faults, `signoff run --only lock,design,bench` on its copy, and the mask list's fault |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `trim`, `final` | the flow stages of release 1.1, each saving its database in `build/orxeq/` |
 | `make eco1` | the functional ECO on release 1.1's final database, in `build/orxeq_eco1/` |
 | `make eco1-source` | the patched copy of the RTL and tests in `build/orxeq_eco1/src/` |
@@ -587,7 +624,8 @@ model pair at the ports against flat timing of the same database.
 | `make eco2-mask-list`, `eco2-mask-fault` | the mask list of releases 1.4 and 1.5; the list failing on a GDS with one cell moved (in CI) |
 | `make eco2-load-slack`, `eco2-picture` | the slack before and after of every endpoint behind a net that gained a load; the picture of the changed nets |
 | `make signoff` | all five levels to GDS, then the whole `signoff run` of each, at most `SIGNOFF_SLOTS` side by side, and the project's own checks on each |
-| `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, model check, floorplan |
+| `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, shift timing check, model check, floorplan |
+| `make check-shift-timed`, `check-shift-timed-fault` | with the shift constraints, a setup and a hold check at every register data pin and SRAM input of `SHIFT_TIMED_ODB`; the same check failing on a copy of the constraints with `test_mode` held at 1 |
 | `make views` | hand-off views in `build/orxeq/views/` (LEF, Liberty per corner and mode, SDC, netlist, SPEF, GDS) |
 | `make check-models` | the timing models and min models against flat timing at the ports |
 | `make commit-views` | copies the abstract and the models into `views/` |
@@ -609,16 +647,16 @@ of every tool (default 4).
 | `tests/cases/` | generated test inputs and expected results |
 | `tests/unit/` | unit testbenches |
 | `tests/directed/` | a directed test of the register port and streams, written from the interface specification |
-| `tests/faults/` | the planted faults that each own check must catch, and in `revision1/` and `revision2/` the faults that each revision's tests must catch |
+| `tests/faults/` | the planted faults that each own check must catch, in `revision1/` and `revision2/` the faults that each revision's tests must catch, and in `shift/` the fault of the shift constraints |
 | `tests/spare/` | the CI database of the spare check |
 | `tests/rehearsal/` | the two metal-only rehearsals on scratch copies of the spare-cell base |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`, which sign-off, the views and the chip read |
 | `flow/` | synthesis and OpenROAD stage scripts |
 | `scripts/` | own checks, CI script, layout picture, twiddle table generator |
 | `signoff/` | the sign-off configurations of the five levels, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, integration |
 | `views/` | the committed abstract and timing models, release 1.2's in `views/orxeq_eco1/`, the grade's in `views/orxeq_1200/`, release 1.4's with its spare map in `views/orxeq_spare/`, release 1.5's with its spare map and mask list in `views/orxeq_eco2/` |
 | `spare/` | the spare-cell level's patch and its generated cluster list |
-| `eco/` | the patches of revisions 1 and 2 (RTL and tests), and revision 2's ECO list |
+| `eco/` | the patches of revisions 1 and 2 (RTL and tests), revision 2's ECO list and release 1.5.1's port list |
 | `grade/` | the timing patches of the 1,200 MHz grade, applied after revision 1's |
 | `runs/` | the run table, the records of deciding runs and `signoff.csv` |
