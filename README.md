@@ -615,7 +615,7 @@ model pair at the ports against flat timing of the same database.
 | `make spare-grid` | writes `spare/clusters.txt` anew from release 1.2's final database |
 | `make spare-except` | prints the level's frozen table's `except` list from its build |
 | `make spare-picture` | the level's layout picture, with the added cells in red |
-| `make eco2` | revision 2 on release 1.4's final database, in `build/orxeq_eco2/` (`eco2-layout` once release 1.4 is built) |
+| `make eco2` | revision 2 on release 1.4's final database, then the `test_mode` port move on its routed database, in `build/orxeq_eco2/` (`eco2-layout` once release 1.4 is built) |
 | `make eco2-source` | the copy of the spare level's sources with `eco/orxeq_eco2.patch` in `build/orxeq_eco2/src/` |
 | `make eco2-views`, `eco2-checks`, `eco2-commit-views` | the level's views, spare map and mask list, own checks (with the spare check, its faults and the mask list) and committed views |
 | `make eco2-faults` | the two deliberate faults of revision 2 (`tests/faults/revision2/`) on copies of its sources |
