@@ -869,6 +869,15 @@ eco2-picture: $(ECO2_BUILD)/6_final.odb scripts/eco_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/eco_picture.tcl
 	convert $(ECO2_BUILD)/reports/changes.png -colors 32 doc/images/orxeq_eco2_changes.png
 
+# The test_mode port move of the level's routed database: the nets that gained a pin red, the
+# gate whose pin moved yellow
+.PHONY: eco2-port-picture
+eco2-port-picture: $(ECO2_BUILD)/6_final.odb scripts/eco_picture.tcl $(ECO2_PORT_LIST)
+	@mkdir -p $(ECO2_BUILD)/reports
+	PICTURE_ODB=$(ECO2_BUILD)/6_final.odb PICTURE_LIST=$(ECO2_PORT_LIST) PICTURE_PNG=$(ECO2_BUILD)/reports/port.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/eco_picture.tcl
+	convert $(ECO2_BUILD)/reports/port.png -colors 32 doc/images/orxeq_eco2_port.png
+
 # The nets of release 1.4's final netlist that carry the set term's parts, found by function,
 # and the list's moved input checked against revision 2's term
 .PHONY: eco2-find

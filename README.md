@@ -622,7 +622,7 @@ model pair at the ports against flat timing of the same database.
 | `make eco2-find` | the nets of release 1.4's final netlist that carry the set term's parts, and the list's moved input checked against revision 2's term |
 | `make eco2-spare-check`, `eco2-spare-fault`, `eco2-map` | the spare check with the list and revision 2; the check failing with revision 1 expected and with an unlisted spare load; the spare map |
 | `make eco2-mask-list`, `eco2-mask-fault` | the mask list of releases 1.4 and 1.5; the list failing on a GDS with one cell moved (in CI) |
-| `make eco2-load-slack`, `eco2-picture` | the slack before and after of every endpoint behind a net that gained a load; the picture of the changed nets |
+| `make eco2-load-slack`, `eco2-picture`, `eco2-port-picture` | the slack before and after of every endpoint behind a net that gained a load; the picture of the changed nets; the picture of the `test_mode` port move |
 | `make signoff` | all five levels to GDS, then the whole `signoff run` of each, at most `SIGNOFF_SLOTS` side by side, and the project's own checks on each |
 | `make checks` | four-state reset run, scan shift through all chains, clock insertion and skew in both modes, Vt share, shift timing check, model check, floorplan |
 | `make check-shift-timed`, `check-shift-timed-fault` | with the shift constraints, a setup and a hold check at every register data pin and SRAM input of `SHIFT_TIMED_ODB`; the same check failing on a copy of the constraints with `test_mode` held at 1 |
