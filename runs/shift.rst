@@ -159,9 +159,9 @@ two buffers and nothing else, and its ``electrical`` passed.
 .. figure:: ../doc/images/orxeq_eco2_port.png
 
    Release 1.5.1's final database, run release-8 (``make eco2-port-picture``):
-   ``net7134`` in red, from ``wire7167`` above the capture channel down to
-   ``_84916_`` (yellow) at its south end, between the reference and observation
-   capture SRAMs.
+   ``net7134`` in red, which now also reaches ``_84916_`` (yellow) at the
+   south end of the channel between the reference and observation capture
+   SRAMs.
 
 .. list-table:: Release 1.5.1 against release 1.5 (run eco2-1)
    :header-rows: 1
